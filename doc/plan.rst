@@ -1,0 +1,380 @@
+DIRC PID engine
+===============
+
+The engine turns a stream of photon hits into one particle-identification
+word per track. Each hit reads four ambiguity tables. Four lanes, one per
+ambiguity, compute the Cherenkov angle of the photon against the direction of
+the hit's track and check its arrival time. Up to sixteen increments per hit
+update four histograms, one per hypothesis (e, pi, K, p). When a track closes,
+the engine sends the window counts of the four hypotheses and the best of them
+east.
+
+The block is one flat hardened level, ``dirc_pid``, on IHP SG13G2. It runs at
+120 MHz (``core_clk``, 8.333 ns) with a register port on its own 30 MHz clock
+(``cfg_clk``, 33.333 ns), asynchronous to the core. The chip places four
+copies, one per bar-box group.
+
+The ports and registers are specified in the interface description. This
+document gives the data formats, the arithmetic, the rules for tracks and
+slots, the latency, the resets, and the floorplan and clocking.
+
+Sizing
+------
+
+The slot count ``SLOTS`` is a parameter of the top, accepted from 4 to 12.
+It sets the number of tracks in flight and the histogram depth (``SLOTS`` x 32
+words of two bins). Up to 8 slots the histograms use the 256x32 two-port SRAM,
+and from 9 to 12 the 512x32 one. The built configuration has ``SLOTS`` = 8,
+chosen at the first synthesis as the setting nearest to the planned 32,000
+logic cells (see the run records).
+
+Data formats
+------------
+
+All numbers are two's complement unless marked unsigned. Q1.11 is a 12-bit
+signed value with 11 fraction bits, and Q1.13 a 14-bit signed value with 13
+fraction bits. Times are unsigned 16-bit counts of the hit clock and are taken
+modulo 65,536.
+
+Hit word
+~~~~~~~~
+
+===========  =====  ===================================================
+bits         field  meaning
+===========  =====  ===================================================
+[15:0]       time   hit time, unsigned, modulo 65,536
+[24:16]      pixel  pixel position relative to the track's bar (table index, 0 to 511)
+[28:25]      slot   track slot
+[47:29]      --     reserved, ignored
+===========  =====  ===================================================
+
+Track descriptor
+~~~~~~~~~~~~~~~~
+
+===========  ========  =================================================
+bits         field     meaning
+===========  ========  =================================================
+[3:0]        slot      track slot
+[4]          close     1 for a close marker, 0 for an open
+[16:5]       dir_x     track direction x, Q1.11
+[28:17]      dir_y     track direction y, Q1.11
+[40:29]      dir_z     track direction z, Q1.11
+[54:41]      cos_e     expected cos θc for e, Q1.13
+[68:55]      cos_pi    expected cos θc for pi, Q1.13
+[82:69]      cos_k     expected cos θc for K, Q1.13
+[96:83]      cos_p     expected cos θc for p, Q1.13
+[112:97]     t0        track time, unsigned, modulo 65,536
+[124:113]    length    photon path length from the impact position to the readout, unsigned
+[127:125]    --        reserved, ignored
+===========  ========  =================================================
+
+A close marker uses only ``slot`` and ``close``. The other fields of a close
+are ignored.
+
+Ambiguity table word
+~~~~~~~~~~~~~~~~~~~~
+
+Each of the four tables holds 512 words of 64 bits, indexed by the hit's
+pixel. Table *a* serves ambiguity *a* of every bar.
+
+===========  ========  =================================================
+bits         field     meaning
+===========  ========  =================================================
+[11:0]       ph_x      photon direction x, Q1.11
+[23:12]      ph_y      photon direction y, Q1.11
+[35:24]      ph_z      photon direction z, Q1.11
+[51:36]      tprop     propagation time per unit length, unsigned Q8.8
+[52]         valid     1 if this ambiguity exists for the pixel
+[63:53]      --        reserved, ignored
+===========  ========  =================================================
+
+PID word
+~~~~~~~~
+
+===========  ==========  ===============================================
+bits         field       meaning
+===========  ==========  ===============================================
+[11:0]       count_e     window count of hypothesis e
+[23:12]      count_pi    window count of hypothesis pi
+[35:24]      count_k     window count of hypothesis K
+[47:36]      count_p     window count of hypothesis p
+[49:48]      best        hypothesis with the largest count (0 e, 1 pi, 2 K, 3 p)
+[53:50]      slot        track slot
+[54]         forced      the track was closed by the close-slot command
+[55]         reopen      an open for this slot was refused while the track was open
+[56]         dropped     at least one increment of this track was dropped
+[63:57]      hits        accepted hits of the track, saturating at 127
+===========  ==========  ===============================================
+
+When two or more counts are equal and largest, ``best`` is the lowest index
+among them.
+
+Lane arithmetic
+---------------
+
+A hit that is accepted for an open slot is evaluated in four lanes. Lane *a*
+reads word ``pixel`` of table *a*. When the word's ``valid`` bit is 0, the lane
+produces no increment. Otherwise it computes the following, with the track
+fields of the hit's slot.
+
+Cherenkov angle
+  The three products ``ph_x * dir_x``, ``ph_y * dir_y`` and ``ph_z * dir_z``
+  are summed exactly (Q2.22). The sum is shifted right arithmetically by 9
+  bits, which truncates toward minus infinity to Q1.13, and is then saturated
+  to the range -8192 to 8191. The result is ``cos``. Saturation matters for
+  parallel vectors: (-2048, 0, 0) against itself gives 8192 after the shift,
+  which is stored as 8191.
+
+Expected arrival time
+  ``t_exp = (t0 + ((tprop * length) >> 8)) mod 65536``. The product is exact
+  (28 bits unsigned) and the shift truncates.
+
+Time cut
+  ``dt`` is ``(time - t_exp) mod 65536`` read as a signed 16-bit number. The
+  photon passes the cut of hypothesis *h* when ``lo[h] <= dt <= hi[h]``, with
+  the signed window bounds of the ``TIME_WINDOW`` register of *h*. Because the
+  difference is taken modulo 65,536, a track near the wrap of the time counter
+  is handled like any other. A window with ``lo > hi`` passes nothing.
+
+Bin index
+  ``offset = cos - cos_h`` (15 bits signed) and
+  ``bin = (offset >>> scale) + 32``, where ``>>>`` is an arithmetic shift
+  that rounds toward minus infinity and ``scale`` is the ``BIN_SCALE``
+  register (0 to 7). The photon adds one count to bin ``bin`` of hypothesis
+  *h* when it passes the time cut of *h* and ``0 <= bin <= 63``.
+
+A hit therefore issues from 0 to 16 increments, at most four per hypothesis.
+The four increments of one hypothesis are taken in lane order (lane 0 first).
+
+Histograms and queues
+---------------------
+
+Each hypothesis has a bank: a two-port SRAM of ``SLOTS`` x 32 words, a
+coalescing queue of depth D = 26, and a 12-bit window count for each slot. Bin
+*b* of slot *s* is half ``b mod 2`` of word ``s * 32 + b / 2``. Bin 2k is held
+in bits [15:0] of the word and bin 2k+1 in bits [31:16]. A bin is a 16-bit
+counter that saturates at 65,535.
+
+Queue rule
+~~~~~~~~~~
+
+An entry holds a slot, a word address and a 7-bit count for each of the word's
+two bins. Seven bits hold 4 x D = 104 increments, so merging never wraps.
+The queue of a bank does the following in every cycle, in this order.
+
+1. If the queue is not empty, its oldest entry leaves the queue and is
+   retired. The entry that leaves takes no merge in this cycle.
+2. The arriving increments of the bank are taken in lane order. An increment
+   whose slot and word match an entry still in the queue (including one
+   created earlier in the same cycle) adds one to that entry's count of its
+   bin. Otherwise, if fewer than D entries remain in the queue, it creates a
+   new entry at the tail with a count of one. Otherwise it is dropped, the
+   bank's ``DROPPED`` counter rises by one, and the ``dropped`` flag of its
+   track is set.
+
+A queue that is full but holds the increment's word therefore still merges it.
+Entries leave in the order in which they were created. The queue never stalls,
+so for every bank the accepted plus the dropped increments equal the issued
+ones.
+
+Retiring an entry adds its two counts to the two bins of its word, each
+saturating at 65,535. A read of a word that is still being updated by an
+earlier entry sees that update (forwarding by slot and word address), and every
+write-back writes both bins. A word that has not been written since its slot
+was opened reads as zero.
+
+Rated load and queue depth
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rated load is at most 32 surviving increments per hypothesis in any 32
+consecutive cycles, with at most one hit per cycle. A bank retires one entry
+per cycle. With at most four arrivals per cycle, the backlog under the rated
+load stays below 0.75 x 32 + 2 = 26 entries with no credit for coalescing, so
+D = 26 entries drop no increment. The worst case is eight hits with four
+increments each into distinct words, which leaves 25 entries after the eighth
+cycle. The reference model checks this bound by simulation over burst patterns
+at the bound (``python3 model/dirc_model.py --depth-check``). Coalescing only
+adds headroom.
+
+Window counts
+~~~~~~~~~~~~~
+
+The ``BIN_WINDOW`` register of a hypothesis names its first and last bin.
+Whenever a retired entry raises a bin inside that window, the slot's window
+count of the bank rises by the same amount, saturating at 4095. The window
+count therefore equals the sum of the window's bins, saturated at 4095. The
+readout never reads the SRAM, so the bank's port stays free for the queue.
+
+Slots and tracks
+----------------
+
+A slot is free, open or closing. All events of one cycle are judged against
+the slot states at the start of that cycle.
+
+=========================  ===========  ===================================================
+event in cycle t           slot state   outcome
+=========================  ===========  ===================================================
+open of slot s             free         s is open from cycle t+1. Its context is stored, and its histogram, window counts, hit count and flags are cleared.
+open of slot s             open         refused, ``OPEN_REFUSED`` rises, and the ``reopen`` flag of the open track is set
+open of slot s             closing      refused, ``OPEN_REFUSED`` rises
+close of slot s            open         s is closing. Its PID word leaves in cycle t + L.
+close of slot s            free, closing refused, ``CLOSE_REFUSED`` rises
+hit for slot s             open         accepted, even when a close of s is on the track bus in the same cycle
+hit for slot s             free, closing refused, ``HIT_REFUSED`` rises
+PID word of slot s         closing      s is free from cycle t+1
+=========================  ===========  ===================================================
+
+A slot number of ``SLOTS`` or more is never open, so its hits and closes are
+refused and counted, and its opens are refused and counted as ``OPEN_REFUSED``.
+A hit in the same cycle as the open of its slot is refused. A slot's histogram
+stays readable over the register port after its PID word has left, until the
+slot is opened again.
+
+Close-slot command
+~~~~~~~~~~~~~~~~~~
+
+A close that is lost upstream would leave its slot open for good. The host
+then writes the ``COMMAND`` register with the slot number. The command is
+accepted while the engine is busy. The core holds it until the first cycle in
+which no close is on the track bus, and in that cycle the command acts as a
+close of the slot, with the ``forced`` flag set in the PID word. That word
+leaves L cycles after the command took effect. When the slot is not open in
+that cycle, the command is refused and ``CLOSE_REFUSED`` rises. A command
+written while another is still held is refused and sets the ``refused`` status
+flag.
+
+Upstream may also reopen a slot whose close was lost. That open is refused,
+and the ``reopen`` flag marks the PID word of the track that still holds the
+slot, so the trigger can tell that the word may hold hits of two tracks.
+
+Idle
+~~~~
+
+The engine is idle in a cycle when every slot is free at the start of that
+cycle and no close-slot command is held. Writes to the tables, the windows and
+the bin scale, and reads of the tables and histograms, are accepted only while
+the engine is idle. A refused write changes nothing, a refused read returns
+zero, and both set the ``refused`` status flag. When a configuration write and
+an open meet in one cycle, the write is accepted and applies to the new track.
+
+Latency
+-------
+
+The close-to-PID latency is frozen at L = 44 cycles for every hit pattern and
+every slot count. A close sampled at rising edge *k* of ``core_clk`` is
+followed by ``pid_valid`` sampled high at edge *k* + 44, and ``pid_valid`` is
+high for exactly one cycle per word. The close marker waits in a delay line
+for a fixed number of cycles. Every increment of a track has retired before
+its window counts are read, because the last accepted hit enters the queue at
+most 12 cycles after its close, waits at most D = 26 cycles, and retires within
+3 more.
+
+========================================================  ======  ==============
+stage                                                     cycles  region
+========================================================  ======  ==============
+input registers, slot context read, table address         2       west strip
+table read, read data registered at the SRAM              1       west channels
+dot product and arrival time                              3       west channels
+transport to the central column                           1       wire
+time cut and bin index for four hypotheses                1       central column
+increment router, 16 increments to 4 banks                1       central column
+transport to the east channels                            1       wire
+queue insert                                              1       east channels
+queue wait, at most D                                     26      east channels
+read, read data register, forward, increment, write-back  3       east channels
+window-count read, best hypothesis                        2       east strip
+PID output register and spare                             2       east strip
+total                                                     44
+========================================================  ======  ==============
+
+Resets
+------
+
+``core_rst_n`` and ``cfg_rst_n`` are active low. Each is asserted
+asynchronously and released through a two-stage synchronizer in its own clock
+domain. In ``test_mode`` the synchronizers are bypassed. Each reset must stay
+low for at least 400 ns, which covers the synchronizers of both domains and the
+register-port handshake.
+
+``core_rst_n`` alone
+  Every slot becomes free, the queues empty, every histogram reads as zero,
+  the window counts, counters, status flags and held command clear, and the
+  configuration registers return to their reset values. The table contents are
+  kept. ``pid_valid`` is low. The hit and track buses are sampled again from
+  the third rising edge of ``core_clk`` after ``core_rst_n`` rises. Every
+  register that drives a table SRAM pin, and the whole configuration write
+  path, is reset synchronously from the synchronized reset. A table write that
+  is in progress when ``core_rst_n`` falls therefore either completes with its
+  full address and data or does not take place.
+
+``cfg_rst_n`` alone
+  ``reg_ack`` and ``reg_rdata`` go low, and the register port forgets the
+  transfer in progress. The core finishes an access that it has already
+  started, so the target keeps either its old value or exactly the requested
+  one. Hit processing is not disturbed. The holding registers have no reset,
+  so they stay stable while the core samples them.
+
+The register-port behaviour under each reset is specified in the interface
+description.
+
+Clocks and test
+---------------
+
+=============  ============  ==========================================
+clock          period        domain
+=============  ============  ==========================================
+``core_clk``   8.333 ns      hits, tracks, lanes, banks, PID word, configuration registers
+``cfg_clk``    33.333 ns     register-port pins and holding registers
+=============  ============  ==========================================
+
+The two clocks are asynchronous. Only these signals cross: the register-port
+request and acknowledge levels, each through a two-stage synchronizer, the
+holding registers and read data, which are qualified by those levels and stay
+stable while they are sampled, and each domain's reset state, seen through a
+synchronizer in the other domain.
+
+Every register group with an enable sits behind a clock gate
+(``sg13g2_slgcp_1`` in the wrapper ``dirc_clock_gate``), whose test enable is
+``scan_en``. At least 90% of the flip-flops are behind a gate. The multiplier
+operands and the queue compare inputs come from gated registers that load only
+with an accepted hit, and the SRAM enables are asserted only on an access.
+
+In scan shift (mode ``shift``) both clocks run at 25 MHz with ``scan_en`` = 1.
+Every flip-flop is a scan flop. The chains are separate per clock domain and
+hold at most about 700 flops each: chains 0 to 14 are in ``core_clk`` and chain
+15 in ``cfg_clk``.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.6:1, long side west to east, with standard
+cells and macros at 53% of the core area at the floorplan stage. The eight
+SRAMs form four facing pairs. In each pair the upper macro is placed R0 and the
+lower MX, so both pin edges face a shared logic channel. Metal1 to Metal4 are
+blocked over the macros, so vertical routing uses three full-height columns of
+logic.
+
+=========================  ==============================================
+region, west to east       contents
+=========================  ==============================================
+west strip                 hit and track input registers, slot context store, table address drivers
+west macro column          ambiguity tables 0 and 1 (north pair) and 2 and 3 (south pair), with lanes 0 and 1 in the north channel and lanes 2 and 3 in the south one
+central column             time cut and bin index, increment router, configuration registers, register-port logic at the south edge
+east macro column          histograms e and pi (north pair) and K and p (south pair), with queues and bank logic in the channels
+east strip                 best hypothesis and PID output registers
+=========================  ==============================================
+
+The hit and track ports are on the west edge, the PID word on the east edge,
+and the register port, the test ports and ``cfg_clk`` on the south edge.
+``core_clk`` enters at the middle of the west edge. Signals use Metal2 to
+TopMetal1, and TopMetal2 is left to the chip. The exact coordinates, halos and
+channel widths are derived by the floorplan script from the macros' LEF views
+and the synthesized area.
+
+Power grid
+----------
+
+Standard cells take Metal1 rails. Metal5 stripes cross the SRAMs' Metal4
+supply pins, and TopMetal1 stripes over the whole core are the block's supply
+pins. The static IR drop is at most 3% of the supply on each rail, fed where
+the chip's TopMetal2 straps cross the TopMetal1 stripes.
