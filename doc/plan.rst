@@ -24,9 +24,11 @@ Sizing
 The slot count ``SLOTS`` is a parameter of the top, accepted from 4 to 12.
 It sets the number of tracks in flight and the histogram depth (``SLOTS`` x 32
 words of two bins). Up to 8 slots the histograms use the 256x32 two-port SRAM,
-and from 9 to 12 the 512x32 one. The built configuration has ``SLOTS`` = 8,
+and from 9 to 12 the 512x32 one. The built configuration has ``SLOTS`` = 4,
 chosen at the first synthesis as the setting nearest to the planned 32,000
-logic cells (see the run records).
+logic cells. Every setting gives more than twice that estimate, because the
+four coalescing queues and the four lanes, which do not scale with the slot
+count, hold most of the logic (see the run records).
 
 Data formats
 ------------

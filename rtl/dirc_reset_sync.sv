@@ -4,11 +4,13 @@ module dirc_reset_sync (
   input  logic clk,
   input  logic rst_pin_n,
   input  logic test_mode,
-  output logic rst_n
+  output logic rst_n,
+  output logic sync_rst_n
 );
 
   logic first_stage;
   logic second_stage;
+  logic [1:0] timed_stage;
 
   // assert asynchronously, release after two edges
   always_ff @(posedge clk or negedge rst_pin_n) begin
@@ -21,7 +23,15 @@ module dirc_reset_sync (
     end
   end
 
-  // Bypass in test mode so that scan controls the reset from the pin.
+  // Retime the assertion too. Registers that drive SRAM pins use this as a
+  // synchronous reset, so an asynchronous reset edge never lands between the
+  // clock edges of an SRAM write.
+  always_ff @(posedge clk) begin
+    timed_stage <= {timed_stage[0], second_stage};
+  end
+
+  // bypass in test mode
   assign rst_n = test_mode ? rst_pin_n : second_stage;
+  assign sync_rst_n = test_mode ? rst_pin_n : timed_stage[1];
 
 endmodule
