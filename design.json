@@ -56,7 +56,14 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=quarter"
+      "+test=quarter",
+      "+test=bins",
+      "+test=queue",
+      "+test=slots",
+      "+test=regs",
+      "+test=resets",
+      "+test=random",
+      "+test=overload"
     ]
   },
   "spec": "doc/plan.rst",

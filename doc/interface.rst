@@ -77,6 +77,11 @@ both low                                 as for ``cfg_rst_n``, and the core stat
 After a core reset the core ignores a request until it has seen the request
 low, so a request is never executed twice.
 
+The port sees ``core_rst_n`` through a two-stage synchronizer. An acknowledge
+can therefore still rise up to three ``cfg_clk`` edges after ``core_rst_n``
+falls. Such an acknowledge belongs to a transfer that the core finished before
+its reset, so the access took place and ``aborted`` is not set.
+
 Register map
 ------------
 

@@ -24,11 +24,13 @@ Sizing
 The slot count ``SLOTS`` is a parameter of the top, accepted from 4 to 12.
 It sets the number of tracks in flight and the histogram depth (``SLOTS`` x 32
 words of two bins). Up to 8 slots the histograms use the 256x32 two-port SRAM,
-and from 9 to 12 the 512x32 one. The built configuration has ``SLOTS`` = 4,
-chosen at the first synthesis as the setting nearest to the planned 32,000
-logic cells. Every setting gives more than twice that estimate, because the
-four coalescing queues and the four lanes, which do not scale with the slot
-count, hold most of the logic (see the run records).
+and from 9 to 12 the 512x32 one. The built configuration has ``SLOTS`` = 8,
+which gives the eight tracks in flight that the requirements name. The first
+synthesis counted 67,436 logic cells at 4 slots, 71,893 at 8 and 74,917 at 12.
+Every setting is more than twice the planned 32,000 cells, because the four
+coalescing queues and the four lanes, which do not scale with the slot count,
+hold most of the logic. The smallest setting would save 6% of the cells and
+halve the tracks in flight, so the planned 8 is kept (see the run records).
 
 Data formats
 ------------

@@ -354,7 +354,7 @@ module dirc_bank_update #(
   end
 
   // check that a word with a write in flight is never taken from the macro
-  forward_complete: assert property (@(posedge clk)
+  forward_complete: assert property (@(posedge clk) disable iff (!rst_n)
     !(third_valid && !third_readback && !third_near && !third_older
       && ((pending_valid && pending_address == third_address) || (history_valid && history_address == third_address))));
 

@@ -171,7 +171,7 @@ module dirc_config #(
 
   // judge the access
   assign idle_write = access_we && (|time_select || |bin_select || scale_select || table_page);
-  assign idle_read = !access_we && (table_page || hist_page);
+  assign idle_read = !access_we && (table_page || (hist_page && slot_in_range));
   assign refuse = execute && ((!idle && (idle_write || idle_read)) || (access_we && command_select && command_held));
   assign write = execute && access_we;
   assign fetch = execute && idle && !access_we && (table_page || (hist_page && slot_in_range));

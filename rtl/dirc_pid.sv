@@ -1,7 +1,7 @@
 // DIRC PID engine
 
 module dirc_pid #(
-  parameter int SLOTS = 4
+  parameter int SLOTS = 8
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

@@ -332,11 +332,11 @@ module dirc_queue #(
   end
 
   // check the queue rule
-  every_arrival_once: assert property (@(posedge clk)
+  every_arrival_once: assert property (@(posedge clk) disable iff (!rst_n)
     (found & create) == '0 && (found & joined) == '0 && (create & joined) == '0);
-  no_overwrite: assert property (@(posedge clk)
+  no_overwrite: assert property (@(posedge clk) disable iff (!rst_n)
     (placed & live) == '0);
-  fill_bounded: assert property (@(posedge clk)
+  fill_bounded: assert property (@(posedge clk) disable iff (!rst_n)
     fill <= 5'(DEPTH));
 
 endmodule

@@ -1,0 +1,79 @@
+# DIRC PID engine flow settings
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+REPO_DIR := $(abspath $(FLOW_DIR)/..)
+
+# design
+export DESIGN_NAME = dirc_pid
+export DESIGN_NICKNAME = dirc_pid
+export PLATFORM = ihp-sg13g2
+
+SLOTS ?= 8
+export VERILOG_FILES ?= $(sort $(wildcard $(REPO_DIR)/rtl/*.sv))
+export VERILOG_TOP_PARAMS = SLOTS $(SLOTS)
+export SYNTH_HDL_FRONTEND = slang
+
+# constraints
+export SDC_FILE = $(REPO_DIR)/constraints/dirc_pid.sdc
+export DIRC_SDC_FILE = $(SDC_FILE)
+export SDC_MODE = flow
+
+# SRAM views
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+ifeq ($(shell test $(SLOTS) -gt 8; echo $$?),0)
+  HISTOGRAM_SRAM = RM_IHPSG13_2P_512x32_c2_bm_bist
+else
+  HISTOGRAM_SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
+endif
+SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist $(HISTOGRAM_SRAM)
+export DIRC_TABLE_SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+export DIRC_HISTOGRAM_SRAM = $(HISTOGRAM_SRAM)
+
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+
+# corners
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# synthesis
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+export REMOVE_ABC_BUFFERS = 1
+
+# floorplan
+export CORE_ASPECT_RATIO = 0.625
+export DIRC_UTILIZATION = 53
+export CORE_MARGIN = 10.08
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/setup.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export CHIP_STRAP_PITCH = 100
+
+# placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export DIRC_CORE_CHAINS = 15
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply_connect.tcl
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 0.05
+export TNS_END_PERCENT = 100
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
