@@ -41,6 +41,8 @@ export CORNERS = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # synthesis
+# Map with the area script, which gives faster logic on this kit than the
+# default one, and count cells without the buffers that ABC adds.
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8333
 export REMOVE_ABC_BUFFERS = 1
@@ -48,6 +50,7 @@ export REMOVE_ABC_BUFFERS = 1
 # floorplan
 export CORE_ASPECT_RATIO = 0.625
 export DIRC_UTILIZATION = 53
+# Keep the core origin on both track grids (21 x 0.48 and 24 x 0.42 um).
 export CORE_MARGIN = 10.08
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/setup.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
@@ -55,7 +58,6 @@ export FASTROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
-export CHIP_STRAP_PITCH = 100
 
 # placement
 export PLACE_DENSITY = 0.55
@@ -66,14 +68,22 @@ export DIRC_CORE_CHAINS = 15
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply_connect.tcl
 
 # clock tree
+# Keep every tree net within the Liberty fanout limit of 8.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
+# Repair after the tree in the hook, once the SDC has been read again, so that
+# the port budgets count from the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 0.05
 export TNS_END_PERCENT = 100
 
 # routing
+# Leave TopMetal1 to the supply stripes unless congestion needs it.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# Fill with plain fill cells, because the kit's decap cells break rule M1.b
+# next to routed wires.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

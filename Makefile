@@ -1,0 +1,62 @@
+# DIRC PID engine build
+
+NUM_CORES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+WORK_HOME ?= $(ROOT)/build/flow
+DESIGN_CONFIG := $(ROOT)/flow/config.mk
+RESULTS := $(WORK_HOME)/results/ihp-sg13g2/dirc_pid/base
+VIEWS := $(ROOT)/build/views
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(DESIGN_CONFIG) \
+	WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
+OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+
+.PHONY: synth floorplan place cts route final views signoff ci clean
+
+synth:
+	$(ORFS) synth
+
+floorplan: synth
+	$(ORFS) floorplan
+
+# global placement, repair and legalization, then the stage checks
+place: floorplan
+	$(ORFS) place
+	RESULTS_DIR=$(RESULTS) SDC_FILE=$(ROOT)/constraints/dirc_pid.sdc \
+		$(OPENROAD) $(ROOT)/flow/check_place.tcl
+	PLACED_ODB=$(RESULTS)/3_place.odb FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb \
+		$(OPENROAD) $(ROOT)/scripts/check_floorplan.tcl
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
+
+# Write each corner's timing view in a session of its own, so that the fast
+# view never takes the slow corner's clock to output.
+views: final
+	mkdir -p $(VIEWS)
+	for corner in fast slow; do \
+		$(ORFS) do-generate_abstract CORNERS=$$corner && \
+		cp $(RESULTS)/dirc_pid_$$corner.lib $(VIEWS)/dirc_pid_$$corner.lib || exit 1; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEWS)/dirc_pid.gds
+	cp $(RESULTS)/dirc_pid.lef $(VIEWS)/dirc_pid.lef
+	cp $(RESULTS)/6_final.v $(VIEWS)/dirc_pid.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/dirc_pid.spef
+	cp $(ROOT)/constraints/dirc_pid.sdc $(VIEWS)/dirc_pid.sdc
+
+signoff:
+	signoff run signoff/dirc_pid.toml
+
+# the test command of the continuous integration
+ci:
+	NUM_CORES=$(NUM_CORES) scripts/ci.sh
+
+clean:
+	rm -rf $(WORK_HOME) $(VIEWS)

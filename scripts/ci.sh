@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# Continuous-integration steps
+set -uo pipefail
+cd "$(dirname "$0")/.."
+cores="${NUM_CORES:-8}"
+results=build/flow/results/ihp-sg13g2/dirc_pid/base
+passed=0
+failed=0
+failed_steps=()
+
+# Run one step and count its outcome
+step() {
+  local name="$1"
+  shift
+  echo "ci: === $name"
+  if "$@"; then
+    echo "ci: pass $name"
+    passed=$((passed + 1))
+  else
+    echo "ci: FAIL $name"
+    failed=$((failed + 1))
+    failed_steps+=("$name")
+  fi
+}
+
+# Expect a command to fail, for a check shown a bad input
+expect_failure() {
+  if "$@"; then
+    return 1
+  fi
+  return 0
+}
+
+step "queue depth against the rated load" python3 model/dirc_model.py --depth-check
+step "signoff lock, design, bench, coverage and mutants" \
+  signoff run signoff/dirc_pid.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j "$cores"
+step "flow through placement with its stage checks" make place NUM_CORES="$cores"
+step "signoff early on the placed database" \
+  signoff run signoff/dirc_pid.toml --early "$results/3_place.odb" --out build/signoff/ci-early -j "$cores"
+step "damaged copy of the placed database" \
+  env PLACED_ODB="$results/3_place.odb" BAD_ODB=build/ci/rotated.odb \
+  openroad -no_init -no_splash -exit tests/faults/rotate_macro.tcl
+step "floorplan check fails on the damaged copy" expect_failure \
+  env PLACED_ODB=build/ci/rotated.odb FLOORPLAN_ODB="$results/2_floorplan.odb" \
+  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+echo "ci: failed steps: ${failed_steps[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
