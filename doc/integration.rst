@@ -11,16 +11,16 @@ Views
 
 ``make views`` writes the hand-off views under ``build/views``.
 
-==================  ==================================================
-file                content
-==================  ==================================================
-``dirc_pid.gds``    layout, with the SRAM and standard-cell layouts merged
-``dirc_pid.lef``    abstract with pins and obstructions
-``dirc_pid_slow.lib``, ``dirc_pid_fast.lib``  timing views, each written in a session with only its own corner loaded
-``dirc_pid.v``      final netlist, with scan chains
-``dirc_pid.spef``   parasitics of the final layout
-``dirc_pid.sdc``    the block's constraints (modes ``func`` and ``shift``)
-==================  ==================================================
+======================  =============================================================================================
+file                    content
+======================  =============================================================================================
+``dirc_pid.gds``        layout, with the SRAM and standard-cell layouts merged
+``dirc_pid.lef``        abstract with pins and obstructions
+``dirc_pid_slow.lib``,  ``dirc_pid_fast.lib`` timing views, each written in a session with only its own corner loaded
+``dirc_pid.v``          final netlist, with scan chains
+``dirc_pid.spef``       parasitics of the final layout
+``dirc_pid.sdc``        the block's constraints (modes ``func`` and ``shift``)
+======================  =============================================================================================
 
 Pins and placement
 ------------------
@@ -46,12 +46,12 @@ with this 3% set aside.
 Clocks and resets
 -----------------
 
-==============  ========  ===================================================
-clock           period    notes
-==============  ========  ===================================================
-``core_clk``    8.333 ns  three times the 40 MHz bunch clock, from the chip's clock tree
-``cfg_clk``     33.333 ns register-port clock, asynchronous to ``core_clk``
-==============  ========  ===================================================
+============  =========  ==============================================================
+clock         period     notes
+============  =========  ==============================================================
+``core_clk``  8.333 ns   three times the 40 MHz bunch clock, from the chip's clock tree
+``cfg_clk``   33.333 ns  register-port clock, asynchronous to ``core_clk``
+============  =========  ==============================================================
 
 Each clock has one tree inside the block. The block's timing views include the
 insertion delay, so balance the chip tree to the block's clock pins with the
@@ -65,15 +65,15 @@ The port budgets count from the mean clock arrival at the block's port
 registers. Every input has its own register next to its pin, and every output
 leaves a register with no logic after it.
 
-=====================  ===========  ==========================================
-ports                  budget       outside delay allowed
-=====================  ===========  ==========================================
-``hit_*``              core_clk     3.3 ns input delay
-``trk_*``              core_clk     4.2 ns input delay
-``pid_*``              core_clk     3.75 ns output delay
-``reg_*``              cfg_clk      15 ns input and output delay
-every port in shift    25 MHz       10 ns input and output delay
-=====================  ===========  ==========================================
+===================  ========  ============================
+ports                budget    outside delay allowed
+===================  ========  ============================
+``hit_*``            core_clk  3.3 ns input delay
+``trk_*``            core_clk  4.2 ns input delay
+``pid_*``            core_clk  3.75 ns output delay
+``reg_*``            cfg_clk   15 ns input and output delay
+every port in shift  25 MHz    10 ns input and output delay
+===================  ========  ============================
 
 Every input is characterized with an ``sg13g2_buf_4`` driver and every output
 with a 20 fF load.

@@ -7,30 +7,30 @@ data formats, the lane arithmetic and the slot rules are in the plan.
 Ports
 -----
 
-==================  =====  ======  ==========  ====  ==================================================
-port                width  dir     clock       edge  use
-==================  =====  ======  ==========  ====  ==================================================
-``core_clk``        1      in      --          west  core clock, 120 MHz
-``core_rst_n``      1      in      async       west  core reset, active low
-``hit_valid``       1      in      core_clk    west  a hit word is on ``hit_data`` in this cycle
-``hit_data``        48     in      core_clk    west  hit word
-``trk_valid``       1      in      core_clk    west  a track descriptor is on ``trk_data`` in this cycle
-``trk_data``        128    in      core_clk    west  track descriptor, open or close
-``pid_valid``       1      out     core_clk    east  a PID word is on ``pid_data`` in this cycle
-``pid_data``        64     out     core_clk    east  PID word
-``cfg_clk``         1      in      --          south register-port clock, 30 MHz
-``cfg_rst_n``       1      in      async       south register-port reset, active low
-``reg_req``         1      in      cfg_clk     south request, four-phase
-``reg_we``          1      in      cfg_clk     south 1 for a write
-``reg_addr``        16     in      cfg_clk     south word address
-``reg_wdata``       32     in      cfg_clk     south write data
-``reg_ack``         1      out     cfg_clk     south acknowledge, four-phase
-``reg_rdata``       32     out     cfg_clk     south read data, valid while ``reg_ack`` is high
-``scan_en``         1      in      --          south scan shift enable, also the clock gates' test enable
-``test_mode``       1      in      --          south bypasses the reset synchronizers
-``scan_in``         16     in      per chain   south chain inputs (0 to 14 core_clk, 15 cfg_clk)
-``scan_out``        16     out     per chain   south chain outputs
-==================  =====  ======  ==========  ====  ==================================================
+==============  =====  ===  =========  =====  ====================================================
+port            width  dir  clock      edge   use
+==============  =====  ===  =========  =====  ====================================================
+``core_clk``    1      in   --         west   core clock, 120 MHz
+``core_rst_n``  1      in   async      west   core reset, active low
+``hit_valid``   1      in   core_clk   west   a hit word is on ``hit_data`` in this cycle
+``hit_data``    48     in   core_clk   west   hit word
+``trk_valid``   1      in   core_clk   west   a track descriptor is on ``trk_data`` in this cycle
+``trk_data``    128    in   core_clk   west   track descriptor, open or close
+``pid_valid``   1      out  core_clk   east   a PID word is on ``pid_data`` in this cycle
+``pid_data``    64     out  core_clk   east   PID word
+``cfg_clk``     1      in   --         south  register-port clock, 30 MHz
+``cfg_rst_n``   1      in   async      south  register-port reset, active low
+``reg_req``     1      in   cfg_clk    south  request, four-phase
+``reg_we``      1      in   cfg_clk    south  1 for a write
+``reg_addr``    16     in   cfg_clk    south  word address
+``reg_wdata``   32     in   cfg_clk    south  write data
+``reg_ack``     1      out  cfg_clk    south  acknowledge, four-phase
+``reg_rdata``   32     out  cfg_clk    south  read data, valid while ``reg_ack`` is high
+``scan_en``     1      in   --         south  scan shift enable, also the clock gates' test enable
+``test_mode``   1      in   --         south  bypasses the reset synchronizers
+``scan_in``     16     in   per chain  south  chain inputs (0 to 14 core_clk, 15 cfg_clk)
+``scan_out``    16     out  per chain  south  chain outputs
+==============  =====  ===  =========  =====  ====================================================
 
 The hit and track buses are valid-only: there is no backpressure, and a word
 is taken in every cycle in which its valid is high. The PID port is
@@ -65,14 +65,14 @@ Resets and the register port
 No acknowledge is given while either domain is in reset, and a request is
 taken only while both are out of reset.
 
-=======================================  ===================================================
-case                                     outcome
-=======================================  ===================================================
-``cfg_rst_n`` low during a transfer      ``reg_ack`` and ``reg_rdata`` go low at once. The transfer is forgotten. The core completes an access it has started, so the target holds its old value or exactly the written one. After the reset, a request is taken from the third ``cfg_clk`` edge after ``cfg_rst_n`` rises, once the core has dropped its side of the forgotten transfer.
-``core_rst_n`` low with no transfer      a request that arrives waits, without an acknowledge, until the core is out of reset, and is then served normally
-``core_rst_n`` low during a transfer     the transfer is not executed after the reset. Once the core is out of reset, the port acknowledges the request once, with ``reg_rdata`` zero, and sets ``aborted`` in ``PORT_STATUS``. The target holds its old value or exactly the written one.
-both low                                 as for ``cfg_rst_n``, and the core state is reset as for ``core_rst_n``
-=======================================  ===================================================
+====================================  ================================================================================================================================================================================================================================================================================================================================================
+case                                  outcome
+====================================  ================================================================================================================================================================================================================================================================================================================================================
+``cfg_rst_n`` low during a transfer   ``reg_ack`` and ``reg_rdata`` go low at once. The transfer is forgotten. The core completes an access it has started, so the target holds its old value or exactly the written one. After the reset, a request is taken from the third ``cfg_clk`` edge after ``cfg_rst_n`` rises, once the core has dropped its side of the forgotten transfer.
+``core_rst_n`` low with no transfer   a request that arrives waits, without an acknowledge, until the core is out of reset, and is then served normally
+``core_rst_n`` low during a transfer  the transfer is not executed after the reset. Once the core is out of reset, the port acknowledges the request once, with ``reg_rdata`` zero, and sets ``aborted`` in ``PORT_STATUS``. The target holds its old value or exactly the written one.
+both low                              as for ``cfg_rst_n``, and the core state is reset as for ``core_rst_n``
+====================================  ================================================================================================================================================================================================================================================================================================================================================
 
 After a core reset the core ignores a request until it has seen the request
 low, so a request is never executed twice.
@@ -90,25 +90,25 @@ writes to one are ignored. Registers are in the core domain except
 ``PORT_STATUS``, which the port serves itself. All write-once fields (WO) read
 as zero.
 
-================  ==========  ====  ==========  ==================================================
-address           name        type  reset       fields
-================  ==========  ====  ==========  ==================================================
-0x0000            STATUS      RW    0           [0] idle (RO). [1] refused, set by a refused access, cleared by writing 1. [2] command held (RO).
-0x0001            COMMAND     WO    --          [3:0] slot to close. Accepted while busy.
-0x0004            OPEN_REFUSED RO   0           [15:0] refused opens, saturating. A write clears it.
-0x0005            HIT_REFUSED RO    0           [15:0] refused hits, saturating. A write clears it.
-0x0006            CLOSE_REFUSED RO  0           [15:0] refused closes and commands, saturating. A write clears it.
-0x0008 + h        DROPPED     RO    0           [15:0] increments of hypothesis h dropped for a full queue, saturating. A write clears it.
-0x0010 + h        TIME_WINDOW RW    0x7FFF8000  [15:0] lo, [31:16] hi, signed, for hypothesis h. Idle only.
-0x0014 + h        BIN_WINDOW  RW    0x3F00      [5:0] first bin, [13:8] last bin of hypothesis h. Idle only.
-0x0018            BIN_SCALE   RW    0           [2:0] shift of the bin index. Idle only.
-0x0020            TABLE_STAGE RW    0           [31:0] low half of the next table word
-0x0021            TABLE_READ  RO    0           [31:0] high half of the last table word read
-0x1000 + a*512+p  TABLE       RW    --          word p of table a. Idle only.
-0x4000 + h*512    HIST        RO    --          word s*32+w of hypothesis h (bins 2w and 2w+1 of slot s). Idle only.
-  + s*32 + w
-0xFFFF            PORT_STATUS RO    0           [0] aborted: the last transfer was ended by a core reset. Cleared by reading PORT_STATUS.
-================  ==========  ====  ==========  ==================================================
+================  =============  ====  ==========  =================================================================================================
+address           name           type  reset       fields
+================  =============  ====  ==========  =================================================================================================
+0x0000            STATUS         RW    0           [0] idle (RO). [1] refused, set by a refused access, cleared by writing 1. [2] command held (RO).
+0x0001            COMMAND        WO    --          [3:0] slot to close. Accepted while busy.
+0x0004            OPEN_REFUSED   RO    0           [15:0] refused opens, saturating. A write clears it.
+0x0005            HIT_REFUSED    RO    0           [15:0] refused hits, saturating. A write clears it.
+0x0006            CLOSE_REFUSED  RO    0           [15:0] refused closes and commands, saturating. A write clears it.
+0x0008 + h        DROPPED        RO    0           [15:0] increments of hypothesis h dropped for a full queue, saturating. A write clears it.
+0x0010 + h        TIME_WINDOW    RW    0x7FFF8000  [15:0] lo, [31:16] hi, signed, for hypothesis h. Idle only.
+0x0014 + h        BIN_WINDOW     RW    0x3F00      [5:0] first bin, [13:8] last bin of hypothesis h. Idle only.
+0x0018            BIN_SCALE      RW    0           [2:0] shift of the bin index. Idle only.
+0x0020            TABLE_STAGE    RW    0           [31:0] low half of the next table word
+0x0021            TABLE_READ     RO    0           [31:0] high half of the last table word read
+0x1000 + a*512+p  TABLE          RW    --          word p of table a. Idle only.
+0x4000 + h*512    HIST           RO    --          word s*32+w of hypothesis h (bins 2w and 2w+1 of slot s). Idle only.
++ s*32 + w
+0xFFFF            PORT_STATUS    RO    0           [0] aborted: the last transfer was ended by a core reset. Cleared by reading PORT_STATUS.
+================  =============  ====  ==========  =================================================================================================
 
 Here *h* is the hypothesis (0 e, 1 pi, 2 K, 3 p), *a* the table (0 to 3), *p*
 the pixel (0 to 511), *s* the slot and *w* the word within the slot (0 to 31).
@@ -139,17 +139,17 @@ not refused.
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
-===================================================  ==================================================
-requests                                             outcome
-===================================================  ==================================================
-hit and close of one slot in one cycle               the hit is accepted and counted in the closing track
-hit and open of one slot in one cycle                the hit is refused and counted in ``HIT_REFUSED``
-track-bus close and close-slot command in one cycle  the track-bus close takes effect. The command is held and takes effect in the next cycle with no close on the track bus.
-open and close-slot command of one slot in one cycle the open is refused and sets ``reopen``, and the command closes the slot
-configuration write and open in one cycle            the write is accepted and applies to the new track
-table write and table read by a hit                  cannot meet: writes are accepted only while idle, and no hit is accepted then
-histogram readback and bank update                   cannot meet: readback is accepted only while idle
-increment merge and the entry being retired          the retiring entry takes no merge, and the increment merges into a later entry or creates one
-two increments for one word in one cycle             taken in lane order. The second merges into the entry that the first made or found.
-write to a counter and an event in one cycle         the counter clears, and the event of that cycle is lost from the count
-===================================================  ==================================================
+====================================================  ========================================================================================================================
+requests                                              outcome
+====================================================  ========================================================================================================================
+hit and close of one slot in one cycle                the hit is accepted and counted in the closing track
+hit and open of one slot in one cycle                 the hit is refused and counted in ``HIT_REFUSED``
+track-bus close and close-slot command in one cycle   the track-bus close takes effect. The command is held and takes effect in the next cycle with no close on the track bus.
+open and close-slot command of one slot in one cycle  the open is refused and sets ``reopen``, and the command closes the slot
+configuration write and open in one cycle             the write is accepted and applies to the new track
+table write and table read by a hit                   cannot meet: writes are accepted only while idle, and no hit is accepted then
+histogram readback and bank update                    cannot meet: readback is accepted only while idle
+increment merge and the entry being retired           the retiring entry takes no merge, and the increment merges into a later entry or creates one
+two increments for one word in one cycle              taken in lane order. The second merges into the entry that the first made or found.
+write to a counter and an event in one cycle          the counter clears, and the event of that cycle is lost from the count
+====================================================  ========================================================================================================================

@@ -43,34 +43,34 @@ modulo 65,536.
 Hit word
 ~~~~~~~~
 
-===========  =====  ===================================================
-bits         field  meaning
-===========  =====  ===================================================
-[15:0]       time   hit time, unsigned, modulo 65,536
-[24:16]      pixel  pixel position relative to the track's bar (table index, 0 to 511)
-[28:25]      slot   track slot
-[47:29]      --     reserved, ignored
-===========  =====  ===================================================
+=======  =====  ==================================================================
+bits     field  meaning
+=======  =====  ==================================================================
+[15:0]   time   hit time, unsigned, modulo 65,536
+[24:16]  pixel  pixel position relative to the track's bar (table index, 0 to 511)
+[28:25]  slot   track slot
+[47:29]  --     reserved, ignored
+=======  =====  ==================================================================
 
 Track descriptor
 ~~~~~~~~~~~~~~~~
 
-===========  ========  =================================================
-bits         field     meaning
-===========  ========  =================================================
-[3:0]        slot      track slot
-[4]          close     1 for a close marker, 0 for an open
-[16:5]       dir_x     track direction x, Q1.11
-[28:17]      dir_y     track direction y, Q1.11
-[40:29]      dir_z     track direction z, Q1.11
-[54:41]      cos_e     expected cos θc for e, Q1.13
-[68:55]      cos_pi    expected cos θc for pi, Q1.13
-[82:69]      cos_k     expected cos θc for K, Q1.13
-[96:83]      cos_p     expected cos θc for p, Q1.13
-[112:97]     t0        track time, unsigned, modulo 65,536
-[124:113]    length    photon path length from the impact position to the readout, unsigned
-[127:125]    --        reserved, ignored
-===========  ========  =================================================
+=========  ======  ====================================================================
+bits       field   meaning
+=========  ======  ====================================================================
+[3:0]      slot    track slot
+[4]        close   1 for a close marker, 0 for an open
+[16:5]     dir_x   track direction x, Q1.11
+[28:17]    dir_y   track direction y, Q1.11
+[40:29]    dir_z   track direction z, Q1.11
+[54:41]    cos_e   expected cos θc for e, Q1.13
+[68:55]    cos_pi  expected cos θc for pi, Q1.13
+[82:69]    cos_k   expected cos θc for K, Q1.13
+[96:83]    cos_p   expected cos θc for p, Q1.13
+[112:97]   t0      track time, unsigned, modulo 65,536
+[124:113]  length  photon path length from the impact position to the readout, unsigned
+[127:125]  --      reserved, ignored
+=========  ======  ====================================================================
 
 A close marker uses only ``slot`` and ``close``. The other fields of a close
 are ignored.
@@ -81,34 +81,34 @@ Ambiguity table word
 Each of the four tables holds 512 words of 64 bits, indexed by the hit's
 pixel. Table *a* serves ambiguity *a* of every bar.
 
-===========  ========  =================================================
-bits         field     meaning
-===========  ========  =================================================
-[11:0]       ph_x      photon direction x, Q1.11
-[23:12]      ph_y      photon direction y, Q1.11
-[35:24]      ph_z      photon direction z, Q1.11
-[51:36]      tprop     propagation time per unit length, unsigned Q8.8
-[52]         valid     1 if this ambiguity exists for the pixel
-[63:53]      --        reserved, ignored
-===========  ========  =================================================
+=======  =====  ===============================================
+bits     field  meaning
+=======  =====  ===============================================
+[11:0]   ph_x   photon direction x, Q1.11
+[23:12]  ph_y   photon direction y, Q1.11
+[35:24]  ph_z   photon direction z, Q1.11
+[51:36]  tprop  propagation time per unit length, unsigned Q8.8
+[52]     valid  1 if this ambiguity exists for the pixel
+[63:53]  --     reserved, ignored
+=======  =====  ===============================================
 
 PID word
 ~~~~~~~~
 
-===========  ==========  ===============================================
-bits         field       meaning
-===========  ==========  ===============================================
-[11:0]       count_e     window count of hypothesis e
-[23:12]      count_pi    window count of hypothesis pi
-[35:24]      count_k     window count of hypothesis K
-[47:36]      count_p     window count of hypothesis p
-[49:48]      best        hypothesis with the largest count (0 e, 1 pi, 2 K, 3 p)
-[53:50]      slot        track slot
-[54]         forced      the track was closed by the close-slot command
-[55]         reopen      an open for this slot was refused while the track was open
-[56]         dropped     at least one increment of this track was dropped
-[63:57]      hits        accepted hits of the track, saturating at 127
-===========  ==========  ===============================================
+=======  ========  ==========================================================
+bits     field     meaning
+=======  ========  ==========================================================
+[11:0]   count_e   window count of hypothesis e
+[23:12]  count_pi  window count of hypothesis pi
+[35:24]  count_k   window count of hypothesis K
+[47:36]  count_p   window count of hypothesis p
+[49:48]  best      hypothesis with the largest count (0 e, 1 pi, 2 K, 3 p)
+[53:50]  slot      track slot
+[54]     forced    the track was closed by the close-slot command
+[55]     reopen    an open for this slot was refused while the track was open
+[56]     dropped   at least one increment of this track was dropped
+[63:57]  hits      accepted hits of the track, saturating at 127
+=======  ========  ==========================================================
 
 When two or more counts are equal and largest, ``best`` is the lowest index
 among them.
@@ -215,18 +215,18 @@ Slots and tracks
 A slot is free, open or closing. All events of one cycle are judged against
 the slot states at the start of that cycle.
 
-=========================  ===========  ===================================================
-event in cycle t           slot state   outcome
-=========================  ===========  ===================================================
-open of slot s             free         s is open from cycle t+1. Its context is stored, and its histogram, window counts, hit count and flags are cleared.
-open of slot s             open         refused, ``OPEN_REFUSED`` rises, and the ``reopen`` flag of the open track is set
-open of slot s             closing      refused, ``OPEN_REFUSED`` rises
-close of slot s            open         s is closing. Its PID word leaves in cycle t + L.
-close of slot s            free, closing refused, ``CLOSE_REFUSED`` rises
-hit for slot s             open         accepted, even when a close of s is on the track bus in the same cycle
-hit for slot s             free, closing refused, ``HIT_REFUSED`` rises
-PID word of slot s         closing      s is free from cycle t+1
-=========================  ===========  ===================================================
+==================  =============  ===================================================================================================================
+event in cycle t    slot state     outcome
+==================  =============  ===================================================================================================================
+open of slot s      free           s is open from cycle t+1. Its context is stored, and its histogram, window counts, hit count and flags are cleared.
+open of slot s      open           refused, ``OPEN_REFUSED`` rises, and the ``reopen`` flag of the open track is set
+open of slot s      closing        refused, ``OPEN_REFUSED`` rises
+close of slot s     open           s is closing. Its PID word leaves in cycle t + L.
+close of slot s     free, closing  refused, ``CLOSE_REFUSED`` rises
+hit for slot s      open           accepted, even when a close of s is on the track bus in the same cycle
+hit for slot s      free, closing  refused, ``HIT_REFUSED`` rises
+PID word of slot s  closing        s is free from cycle t+1
+==================  =============  ===================================================================================================================
 
 A slot number of ``SLOTS`` or more is never open, so its hits and closes are
 refused and counted, and its opens are refused and counted as ``OPEN_REFUSED``.
@@ -324,12 +324,12 @@ description.
 Clocks and test
 ---------------
 
-=============  ============  ==========================================
-clock          period        domain
-=============  ============  ==========================================
-``core_clk``   8.333 ns      hits, tracks, lanes, banks, PID word, configuration registers
-``cfg_clk``    33.333 ns     register-port pins and holding registers
-=============  ============  ==========================================
+============  =========  =============================================================
+clock         period     domain
+============  =========  =============================================================
+``core_clk``  8.333 ns   hits, tracks, lanes, banks, PID word, configuration registers
+``cfg_clk``   33.333 ns  register-port pins and holding registers
+============  =========  =============================================================
 
 The two clocks are asynchronous. Only these signals cross: the register-port
 request and acknowledge levels, each through a two-stage synchronizer, the
@@ -358,15 +358,15 @@ lower MX, so both pin edges face a shared logic channel. Metal1 to Metal4 are
 blocked over the macros, so vertical routing uses three full-height columns of
 logic.
 
-=========================  ==============================================
-region, west to east       contents
-=========================  ==============================================
-west strip                 hit and track input registers, slot context store, table address drivers
-west macro column          ambiguity tables 0 and 1 (north pair) and 2 and 3 (south pair), with lanes 0 and 1 in the north channel and lanes 2 and 3 in the south one
-central column             time cut and bin index, increment router, configuration registers, register-port logic at the south edge
-east macro column          histograms e and pi (north pair) and K and p (south pair), with queues and bank logic in the channels
-east strip                 best hypothesis and PID output registers
-=========================  ==============================================
+====================  ==========================================================================================================================================
+region, west to east  contents
+====================  ==========================================================================================================================================
+west strip            hit and track input registers, slot context store, table address drivers
+west macro column     ambiguity tables 0 and 1 (north pair) and 2 and 3 (south pair), with lanes 0 and 1 in the north channel and lanes 2 and 3 in the south one
+central column        time cut and bin index, increment router, configuration registers, register-port logic at the south edge
+east macro column     histograms e and pi (north pair) and K and p (south pair), with queues and bank logic in the channels
+east strip            best hypothesis and PID output registers
+====================  ==========================================================================================================================================
 
 The hit and track ports are on the west edge, the PID word on the east edge,
 and the register port, the test ports and ``cfg_clk`` on the south edge.

@@ -17,7 +17,7 @@ OPS = {
     "END": 1, "WRITE": 2, "READ": 3, "STREAM": 4, "STREAM_BG": 5, "STREAM_JOIN": 6,
     "WAIT_STREAM": 7, "CHECK_BEFORE": 8, "RESET": 9, "RESET_BG": 10, "XFER_RESET": 11,
     "READ_EITHER": 12, "READ_TABLE_EITHER": 13, "FIGURES": 14, "WAIT_NS": 15,
-    "RANDOM_START": 16, "PRINT": 17, "WAIT_CYCLES": 18,
+    "RANDOM_START": 16, "PRINT": 17, "WAIT_CYCLES": 18, "TEST_MODE": 19,
 }
 
 EXACT = 1
@@ -600,6 +600,8 @@ def make_queue():
     plans[9] = [2 * 9, 2 * 9 + 1, 2 * 10, 2 * 2]
     plans[10] = [2 * 5] * 4
     plans[11] = [2 * 5 + 1, 2 * 5, 2 * 5 + 1, 2 * 5]
+    for p, b in enumerate([0, 16, 32, 48, 2, 18], start=12):
+        plans[p] = [b, None, None, None]
     words = {}
     for p, bins in plans.items():
         for lane, word in queue_pixel(bins).items():
@@ -669,6 +671,61 @@ def make_queue():
         raise m.ModelError("overload drops nothing")
     case.counters()
     case.hist([(h, 6, w) for h in range(4) for w in range(0, 32, 5)])
+
+    # Rounds of 25 new entries move the tail back by one, so every entry is
+    # created at every rank. Bins above 31 lie outside the window, so a word
+    # that lands in the wrong half of the slot shows in the PID word.
+    case.say("every entry at every rank")
+    case.config(bin_windows=[(0, 31)] * 4)
+    seg = Segment()
+    for slot in range(3):
+        seg.track(slot, axis_open(slot, 1000))
+    for round_number in range(m.DEPTH):
+        base = 8 + 32 * round_number
+        for c in range(6):
+            hit(seg, base + c, c % 4, c // 4)
+        hit(seg, base + 6, 10, 2)
+    for slot in range(3):
+        seg.close(8 + 32 * m.DEPTH + slot, slot)
+    case.play(seg)
+    case.config(bin_windows=[(0, 63)] * 4)
+
+    # One increment per cycle over words 0, 1, 8, 9, 16 and 24 retires the
+    # same word again at every distance, through each forwarding path
+    case.say("forwarding at every distance")
+    seg = Segment()
+    seg.track(0, axis_open(3, 1000))
+    for t in range(2, 402):
+        hit(seg, t, rng.randrange(12, 18), 3)
+    seg.close(402, 3)
+    case.play(seg)
+    case.hist(case.touched([3]))
+
+    # Keep every queue full until the DROPPED counters saturate
+    case.say("dropped counters saturate")
+    case.config(scale=7)
+
+    # Lane a of pixel 40 + i adds to bin 17 + 2 * (4 * i + a), one low half for all
+    words = {}
+    for i in range(4):
+        for lane in range(4):
+            words[(lane, 40 + i)] = axis_word(-1920 + 256 * (4 * i + lane))
+    case.load(words)
+
+    # Slot and pixel cycle every 32 hits, so no increment finds its word queued
+    seg = Segment()
+    for slot in range(m.SLOTS):
+        seg.track(slot, axis_open(slot, 0))
+    hits = 22000
+    for t in range(m.SLOTS, m.SLOTS + hits):
+        seg.hit(t, m.hit_word(rng.getrandbits(16), 40 + (t // m.SLOTS) % 4, t % m.SLOTS))
+    for slot in range(m.SLOTS):
+        seg.close(m.SLOTS + hits + slot, slot)
+    case.play(seg)
+    if case.model.dropped != [m.COUNTER_MAX] * 4:
+        raise m.ModelError("DROPPED counters at %s, not saturated" % case.model.dropped)
+    case.counters(clear=True)
+    case.counters()
     finish(case)
 
 
@@ -755,6 +812,28 @@ def make_slots():
     case.read(m.CLOSE_REFUSED, mask=0)
     case.write(m.CLOSE_REFUSED, 0)
     case.counters()
+
+    # A reopened slot reads as zero, also in the word that each bank wrote last
+    case.say("reopened slot reads zero")
+    seg = Segment()
+    seg.track(0, opened(5))
+    for t in range(1, 6):
+        hit(seg, t, 5)
+    seg.close(6, 5)
+    case.play(seg)
+    last = case.touched([5])
+    seg = Segment()
+    seg.track(0, opened(5))
+    seg.close(2, 5)
+    case.play(seg)
+    case.hist(last)
+    seg = Segment()
+    seg.track(0, opened(5))
+    for t in range(1, 4):
+        hit(seg, t, 5)
+    seg.close(4, 5)
+    case.play(seg)
+    case.hist(last)
     finish(case)
 
 
@@ -870,7 +949,16 @@ def make_regs():
     case.hist([(h, 0, w) for h in range(4) for w in range(0, 32, 3)])
     case.write(m.HIST + 0 * 512 + 16, 0xFFFFFFFF)
     case.hist([(0, 0, 16)])
-    case.hist([(h, slot, w) for h in range(4) for slot in [8, 11, 15] for w in [0, 16, 31]])
+
+    # Absent slots read as zero, and such a read leaves the word it aliases alone
+    picks = {}
+    for h, slot, word in case.touched():
+        picks.setdefault(h, (slot, word))
+    if len(picks) != m.HYPOTHESES:
+        raise m.ModelError("a bank holds no counts for the alias check")
+    case.hist([(h, slot + m.SLOTS, word) for h, (slot, word) in sorted(picks.items())])
+    case.hist([(h, slot, w) for h in range(4) for slot, w in [(11, 16), (15, 31)]])
+    case.hist([(h, slot, word) for h, (slot, word) in sorted(picks.items())])
     case.read(m.STATUS)
 
     # Counters count, clear on a write, and clear while busy
@@ -938,15 +1026,23 @@ def make_random(name, seed, segments, overload):
     bases = [random_photon(rng) for _ in range(3)]
     delays = [rng.randint(0, 600) for _ in range(3)]
     noise = 300 if overload else 150
+    photons = []
+    for _ in pixels:
+        cluster = rng.randrange(3)
+        if rng.random() < 0.2:
+            photons.append((random_photon(rng), None))
+        else:
+            photons.append(([max(-2048, min(2047, v + rng.randint(-noise, noise)))
+                             for v in bases[cluster]], cluster))
+
+    # Each photon serves a different pixel in every table, so its low half is staged once
     words = {}
     for lane in range(4):
-        for pixel in pixels:
-            cluster = rng.randrange(3)
-            if rng.random() < 0.2:
-                photon = random_photon(rng)
+        for index, pixel in enumerate(pixels):
+            photon, cluster = photons[(index + 7 * lane) % len(pixels)]
+            if cluster is None:
                 tprop = rng.getrandbits(16)
             else:
-                photon = [max(-2048, min(2047, v + rng.randint(-noise, noise))) for v in bases[cluster]]
                 tprop = delays[cluster] + rng.randint(-3, 3)
             words[(lane, pixel)] = m.table_word(photon, tprop, overload or rng.random() < 0.85,
                                                 rng.getrandbits(11))
@@ -1004,6 +1100,12 @@ def make_random(name, seed, segments, overload):
         sample = case.touched()
         rng.shuffle(sample)
         case.hist(sorted(sample[:24]))
+
+        # read one word of each bank again, because a readback must leave its word alone
+        again = {}
+        for h, slot, word in sample[:24]:
+            again.setdefault(h, (h, slot, word))
+        case.hist(sorted(again.values()))
         print("  %s: segment %d dropped %s, peak %s" % (name, number, case.model.dropped,
                                                      case.model.peak))
     finish(case)
@@ -1100,6 +1202,15 @@ def make_resets():
         case.read(m.CLOSE_REFUSED)
         case.write(m.CLOSE_REFUSED, 0)
 
+    # Resets with the synchronizers bypassed end at once, so the first edge samples the buses
+    case.say("resets in test mode")
+    case.config(windows=[(-40, 80)] * 4, bin_windows=[(10, 50)] * 4, scale=1)
+    case.write(m.TABLE_STAGE, 0x5EED5EED)
+    case.op("TEST_MODE", 1)
+    case.reset(BOTH)
+    after_reset(BOTH)
+    case.op("TEST_MODE", 0)
+
     # A request raised while the core is in reset waits for it
     case.say("request during core reset")
     case.reset_background(CORE, hold_ns=600)
@@ -1130,7 +1241,7 @@ def make_resets():
                         after = rng.getrandbits(32)
                         case.write(m.TIME_WINDOW + 2, before)
                         case.op("XFER_RESET", kind, 1, k, m.TIME_WINDOW + 2, after, 0)
-                        case.op("READ_EITHER", m.TIME_WINDOW + 2, before, after)
+                        case.op("READ_EITHER", m.TIME_WINDOW + 2, before, after, 1)
                         case.write(m.TIME_WINDOW + 2, 0x00200010)
                     elif k % 3 == 2 or (kind == CORE and k < 4):
                         case.op("XFER_RESET", kind, 1, k, m.COMMAND, 15, 0)
@@ -1141,7 +1252,7 @@ def make_resets():
                             # in the first cycles the port may not have taken the request yet
                             if kind & CORE:
                                 case.model.reset()
-                            case.op("READ_EITHER", m.CLOSE_REFUSED, 0, 1)
+                            case.op("READ_EITHER", m.CLOSE_REFUSED, 0, 1, int(kind == CFG))
                             case.write(m.CLOSE_REFUSED, 0)
                     else:
                         if case.model.stage != new & 0xFFFFFFFF:
@@ -1150,7 +1261,7 @@ def make_resets():
                         if kind & CORE:
                             case.model.reset()
                         case.op("READ_TABLE_EITHER", target, old & 0xFFFFFFFF, old >> 32,
-                                new & 0xFFFFFFFF, new >> 32)
+                                new & 0xFFFFFFFF, new >> 32, 1)
                         case.model.tables[lane][pixel] = None
                         case.model.table_read = None
                         case.model.stage = None if not kind & CORE else 0

@@ -14,6 +14,7 @@ module dirc_pid_tb;
   localparam real CFG_PERIOD = 33.333;
   localparam real RESET_NS = 400.0;
   localparam real WATCHDOG_NS = 5.0e6;
+  localparam int ACK_GRACE_EDGES = 3;
 
   localparam int OP_END = 1;
   localparam int OP_WRITE = 2;
@@ -33,6 +34,7 @@ module dirc_pid_tb;
   localparam int OP_RANDOM_START = 16;
   localparam int OP_PRINT = 17;
   localparam int OP_WAIT_CYCLES = 18;
+  localparam int OP_TEST_MODE = 19;
 
   localparam logic [15:0] ADDR_TABLE_READ = 16'h0021;
   localparam logic [15:0] ADDR_PORT_STATUS = 16'hFFFF;
@@ -110,6 +112,7 @@ module dirc_pid_tb;
   bit seg_started [0:SEGMENTS-1];
   bit background_busy = 1'b0;
   realtime stream_end_time = -1.0;
+  realtime xfer_end_time = -1.0;
 
   // Figures
   int window_hits = 0;
@@ -135,6 +138,9 @@ module dirc_pid_tb;
   int core_low_core_edges = 0;
   bit xfer_write = 1'b0;
   bit xfer_reset_seen = 1'b0;
+  bit xfer_completed = 1'b0;
+  int ack_rise_reset_edges = 0;
+  int grace_acks = 0;
   logic ack_q = 1'b0;
   logic [31:0] rdata_q = '0;
   bit pulse_done = 1'b1;
@@ -153,6 +159,8 @@ module dirc_pid_tb;
         error($sformatf("forced PID word %016h never arrived", loose_word[i]));
     if (latency_words > 0)
       $display("FIGURE pid_latency_cycles %0d", latency_max);
+    if (grace_acks > 0)
+      $display("%s: %0d acknowledges in the first cfg_clk edges of a core reset", test, grace_acks);
     $display("%s: %0d errors, %0d PID words checked at %0.1f ns", test, errors,
              latency_words, $realtime);
     if (errors == 0)
@@ -295,8 +303,8 @@ module dirc_pid_tb;
         error($sformatf("reg_rdata %08h while reg_ack is low", reg_rdata));
       if (reg_ack === 1'b1 && !cfg_rst_n)
         error("reg_ack high during cfg reset");
-      if (reg_ack === 1'b1 && core_low_cfg_edges >= 3)
-        error("reg_ack high during core reset");
+      if (reg_ack === 1'b1 && !ack_q && core_low_cfg_edges > ACK_GRACE_EDGES)
+        error($sformatf("reg_ack rose %0d cfg_clk edges into a core reset", core_low_cfg_edges));
       if (reg_ack === 1'b1 && !ack_q && !reg_req)
         error("reg_ack rose without a request");
       if (reg_ack === 1'b1 && ack_q && reg_rdata !== rdata_q)
@@ -306,6 +314,8 @@ module dirc_pid_tb;
       if (reg_ack !== 1'b1 && ack_q && reg_req && !xfer_reset_seen)
         error("reg_ack fell while the request was high");
     end
+    if (reg_ack === 1'b1 && !ack_q)
+      ack_rise_reset_edges = core_low_cfg_edges;
     if (verbose && reg_ack !== ack_q)
       $display("%0.1f ns: reg_ack %b, reg_req %b, core_rst_n %b, cfg_rst_n %b", $realtime, reg_ack,
                reg_req, core_rst_n, cfg_rst_n);
@@ -390,7 +400,9 @@ module dirc_pid_tb;
                       input bit aligned, output logic [31:0] rdata, output bit aborted);
     int n;
     int falls;
-    if (!aligned)
+
+    // A request may rise on the edge that saw the last acknowledge fall
+    if (!aligned && $realtime != xfer_end_time)
       @(negedge cfg_clk);
     reg_we = we;
     reg_addr = addr;
@@ -421,6 +433,7 @@ module dirc_pid_tb;
         finish_run();
       end
     end while (reg_ack !== 1'b0);
+    xfer_end_time = $realtime;
   endtask
 
   task automatic reg_write(input logic [15:0] addr, input logic [31:0] data, input bit aligned);
@@ -464,9 +477,6 @@ module dirc_pid_tb;
     bit got_ack;
     bit ack_after;
     bit over;
-    bit over_at_reset;
-    bit acked_at_reset;
-    int aborted_expected;
     logic [31:0] rdata;
     logic [31:0] status;
     n = 0;
@@ -475,12 +485,10 @@ module dirc_pid_tb;
     got_ack = 1'b0;
     ack_after = 1'b0;
     over = 1'b0;
-    over_at_reset = 1'b0;
-    acked_at_reset = 1'b0;
     rdata = '0;
 
-    // let the port finish the previous transfer
-    repeat (6) @(negedge cfg_clk);
+    // raise the request on a cfg_clk falling edge
+    @(negedge cfg_clk);
     reg_we = we;
     reg_addr = addr;
     reg_wdata = wdata;
@@ -490,8 +498,6 @@ module dirc_pid_tb;
     forever begin
       if (n == k) begin
         asserted = 1'b1;
-        over_at_reset = over;
-        acked_at_reset = got_ack;
         pulse_done = 1'b0;
         assert_resets(kind);
         fork
@@ -505,9 +511,14 @@ module dirc_pid_tb;
       @(negedge cfg_clk);
       n++;
       if (reg_req && reg_ack === 1'b1) begin
-        if (!core_rst_n || !cfg_rst_n)
-          error($sformatf("reset %0d in cycle %0d: reg_ack given for %04h while in reset", kind, k,
+        if (!cfg_rst_n)
+          error($sformatf("reset %0d in cycle %0d: reg_ack given for %04h in cfg reset", kind, k,
                           addr));
+        if (!core_rst_n && ack_rise_reset_edges > ACK_GRACE_EDGES)
+          error($sformatf("reset %0d in cycle %0d: reg_ack given for %04h %0d edges into a core reset",
+                          kind, k, addr, ack_rise_reset_edges));
+        if (!core_rst_n)
+          grace_acks++;
         got_ack = 1'b1;
         ack_after = asserted && core_rst_n;
         rdata = reg_rdata;
@@ -525,16 +536,15 @@ module dirc_pid_tb;
       end
     end
 
-    // Outcome of the transfer
-    aborted_expected = 0;
-    if (got_ack && !ack_after) begin
+    // An acknowledge before the reset, or in the first cfg_clk edges of a core
+    // reset, closes a transfer that took place, so a write must have landed.
+    xfer_completed = got_ack && !ack_after;
+    if (xfer_completed) begin
       if (we && rdata !== '0)
         error($sformatf("reset %0d in cycle %0d: write acknowledged with data %08h", kind, k, rdata));
       if (!we && rdata !== expected)
         error($sformatf("reset %0d in cycle %0d: read of %04h gave %08h, expected %08h", kind, k,
                         addr, rdata, expected));
-      if (kind == 1 && !over_at_reset)
-        aborted_expected = -1;
     end
     if (got_ack && ack_after && kind != 1)
       error($sformatf("reset %0d in cycle %0d: acknowledge after the port was reset", kind, k));
@@ -554,11 +564,14 @@ module dirc_pid_tb;
       end else if (we && rdata !== '0) begin
         error($sformatf("reset %0d in cycle %0d: write acknowledged with data %08h", kind, k, rdata));
       end
-    end else if (aborted_expected >= 0 && status !== 32'(aborted_expected)) begin
-      error($sformatf("reset %0d in cycle %0d: PORT_STATUS %08h, expected %0d", kind, k, status,
-                      aborted_expected));
+    end else if (status !== 32'h0) begin
+      error($sformatf("reset %0d in cycle %0d: PORT_STATUS %08h after a completed transfer", kind,
+                      k, status));
     end
-    check_read(ADDR_PORT_STATUS, 32'h0, 32'hFFFFFFFF, 0, 1'b0);
+
+    // check that the read cleared the flag
+    if (status !== 32'h0)
+      check_read(ADDR_PORT_STATUS, 32'h0, 32'hFFFFFFFF, 0, 1'b0);
   endtask
 
   // Bus streams
@@ -749,14 +762,20 @@ module dirc_pid_tb;
           xfer_reset(int'(a[0]), a[1][0], int'(a[2]), a[3][15:0], a[4], a[5]);
         OP_READ_EITHER: begin
           reg_read(a[0][15:0], 1'b0, rdata);
-          if (rdata !== a[1] && rdata !== a[2])
+          if (a[3][0] && xfer_completed && rdata !== a[2])
+            error($sformatf("read %04h gave %08h after a completed write of %08h", a[0][15:0],
+                            rdata, a[2]));
+          else if (rdata !== a[1] && rdata !== a[2])
             error($sformatf("read %04h gave %08h, expected %08h or %08h", a[0][15:0], rdata,
                             a[1], a[2]));
         end
         OP_READ_TABLE_EITHER: begin
           reg_read(a[0][15:0], 1'b0, rdata);
           reg_read(ADDR_TABLE_READ, 1'b0, high);
-          if ({high, rdata} !== {a[2], a[1]} && {high, rdata} !== {a[4], a[3]})
+          if (a[5][0] && xfer_completed && {high, rdata} !== {a[4], a[3]})
+            error($sformatf("table word %04h is %08h_%08h after a completed write of %08h_%08h",
+                            a[0][15:0], high, rdata, a[4], a[3]));
+          else if ({high, rdata} !== {a[2], a[1]} && {high, rdata} !== {a[4], a[3]})
             error($sformatf("table word %04h is %08h_%08h, neither old %08h_%08h nor new %08h_%08h",
                             a[0][15:0], high, rdata, a[2], a[1], a[4], a[3]));
         end
@@ -772,6 +791,8 @@ module dirc_pid_tb;
         end
         OP_WAIT_CYCLES:
           repeat (int'(a[0])) @(negedge core_clk);
+        OP_TEST_MODE:
+          test_mode = a[0][0];
         default: begin
           error($sformatf("bad step %0d: %08h", pc, op));
           finish_run();
