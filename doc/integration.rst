@@ -11,16 +11,16 @@ Views
 
 ``make views`` writes the hand-off views under ``build/views``.
 
-======================  =============================================================================================
-file                    content
-======================  =============================================================================================
-``dirc_pid.gds``        layout, with the SRAM and standard-cell layouts merged
-``dirc_pid.lef``        abstract with pins and obstructions
-``dirc_pid_slow.lib``,  ``dirc_pid_fast.lib`` timing views, each written in a session with only its own corner loaded
-``dirc_pid.v``          final netlist, with scan chains
-``dirc_pid.spef``       parasitics of the final layout
-``dirc_pid.sdc``        the block's constraints (modes ``func`` and ``shift``)
-======================  =============================================================================================
+==================  =======================================================================================
+file                content
+==================  =======================================================================================
+``dirc_pid.gds``    layout, with the SRAM and standard-cell layouts merged
+``dirc_pid.lef``    abstract with pins and obstructions
+``dirc_pid_*.lib``  timing views (slow and fast), each written in a session with only its own corner loaded
+``dirc_pid.v``      final netlist, with scan chains
+``dirc_pid.spef``   parasitics of the final layout
+``dirc_pid.sdc``    the block's constraints (modes ``func`` and ``shift``)
+==================  =======================================================================================
 
 Pins and placement
 ------------------

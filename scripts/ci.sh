@@ -3,6 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 cores="${NUM_CORES:-8}"
+mkdir -p build/ci
 results=build/flow/results/ihp-sg13g2/dirc_pid/base
 passed=0
 failed=0
@@ -43,6 +44,18 @@ step "damaged copy of the placed database" \
 step "floorplan check fails on the damaged copy" expect_failure \
   env PLACED_ODB=build/ci/rotated.odb FLOORPLAN_ODB="$results/2_floorplan.odb" \
   openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+step "flip-flops behind clock gates on the placed database" \
+  env DB="$results/3_place.odb" openroad -no_init -no_splash -exit scripts/gated_flops.tcl
+step "copy of the placed database with every clock gate bypassed" \
+  env GOOD_ODB="$results/3_place.odb" BAD_ODB=build/ci/bypassed.odb \
+  openroad -no_init -no_splash -exit tests/faults/bypass_gates.tcl
+step "gated-flop check fails on the bypassed copy" expect_failure \
+  env DB=build/ci/bypassed.odb openroad -no_init -no_splash -exit scripts/gated_flops.tcl
+step "four-state reset check of the synthesized netlist" scripts/xcheck.sh "$results/1_2_yosys.v" build/ci/xcheck
+step "copy of the netlist with every flip-flop reset cut" \
+  python3 tests/faults/cut_resets.py "$results/1_2_yosys.v" build/ci/cut_resets.v
+step "four-state check fails on the cut copy" expect_failure scripts/xcheck.sh build/ci/cut_resets.v build/ci/xcheck_cut
 
 echo "ci: failed steps: ${failed_steps[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -4,6 +4,9 @@ include = "signoff/dirc_pid.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+power_run = "test=workload"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/dirc_pid/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/dirc_pid/base/6_final.odb"
@@ -41,6 +44,6 @@ reason = "asynchronous resets, released through a two-stage synchronizer in each
 
 # Power
 [power]
-workload = "test=workload"
+workload = "$power_run"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"

@@ -1,0 +1,46 @@
+#!/usr/bin/env python3
+"""Idle and quarter-load power against full load."""
+import json
+import subprocess
+import sys
+from pathlib import Path
+
+RUNS = {"full": "test=workload", "idle": "test=idle", "quarter": "test=quarter"}
+BARS = {"idle": 15.0, "quarter": 45.0}
+
+
+def measure(name, run, cores):
+    out = Path("build/signoff/power-" + name)
+    command = ["signoff", "run", "signoff/dirc_pid.toml", "--only", "power",
+               "-D", "power_run=" + run, "--out", str(out), "-j", str(cores)]
+    print("power_ratios: " + " ".join(command), flush=True)
+    subprocess.run(command, check=False)
+    report = out / "report.json"
+    if not report.exists():
+        sys.exit(f"power_ratios: FAIL, no report from the {name} run")
+    figures = json.loads(report.read_text()).get("figures", {})
+    if "power_mw" not in figures or "macro_power_mw" not in figures:
+        sys.exit(f"power_ratios: FAIL, the {name} run gave no power figures")
+    cells = figures["power_mw"] - figures["macro_power_mw"]
+    print(f"power_ratios: {name}: total {figures['power_mw']:.3f} mW, "
+          f"standard cells {cells:.3f} mW", flush=True)
+    return cells
+
+
+def main():
+    cores = sys.argv[1] if len(sys.argv) > 1 else "4"
+    cells = {name: measure(name, run, cores) for name, run in RUNS.items()}
+    if cells["full"] <= 0:
+        sys.exit("power_ratios: FAIL, full-load power is not positive")
+    failed = False
+    for name, bar in BARS.items():
+        share = 100.0 * cells[name] / cells["full"]
+        verdict = "pass" if share <= bar else "FAIL"
+        failed = failed or share > bar
+        print(f"FIGURE {name}_power_pct {share:.1f}")
+        print(f"power_ratios: {verdict} {name} at {share:.1f}% of full load (bar {bar:.0f}%)")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
