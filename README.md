@@ -9,11 +9,51 @@ closes, the engine sends the four window counts and the best hypothesis east,
 exactly 44 cycles after the close. The block is built for IHP SG13G2 at
 120 MHz with eight track slots.
 
-![layout](runs/layout.png)
+![placed layout, run 002](runs/002-place.png)
 
-FIGURES_TABLE
+## Targets and results
 
-STATUS_TEXT
+Figures come from the runs named in `runs/index.rst`. Placement figures are
+from run 002 (RTL of commit 20dd936, flow of commit 48ceb07). Bench figures
+are from `signoff run --only lock,design,bench,coverage,mutants` on commit
+8aac719.
+
+| target | requirement | measured | run | status |
+|---|---|---|---|---|
+| core clock | 120 MHz (8.333 ns), slow corner, OCV | WNS -0.02 ns at global placement, +0.06 ns after repair | 002 | met at placement; routed timing open |
+| register-port clock | 30 MHz | no violating path at placement | 002 | met at placement |
+| throughput | 1 hit per cycle at the rated load | `hits_per_cycle` 1.0, `increments_per_hypothesis` 1.0 | bench `workload` | met |
+| dropped increments at the rated load | 0 | `dropped_increments` 0 | bench `workload` | met |
+| close-to-PID latency | fixed, at most 64 cycles | 44 cycles in every run, spread 0 | bench, all runs | met |
+| logic cells | about 32,000 | 74,548 at 8 slots (67,436 at 4) | 001, 002 | missed, see below |
+| outline | 1.6:1 at 53% | 2,628.5 x 1,644.3 um, 53.07% | 002 | met |
+| flops behind clock gates | at least 90% | 95.7% | 002 | met |
+| coverage | 90% lines and branches | 100% and 100% | bench | met |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | bench | met |
+| setup and hold, both modes, routed | no violation | not yet run | -- | open |
+| IR drop | 3% per rail | not yet run | -- | open |
+| idle power | at most 15% of full load | not yet run | -- | open |
+| 25% load power | at most 45% of full load | not yet run | -- | open |
+| DRC and LVS | clean | not yet run | -- | open |
+
+
+## Status
+
+The design is **not signed off**. The RTL, the reference model and the bench
+are complete at full size, the bench passes all ten runs with full coverage and
+the mutant bars, and the design is placed on its designed floorplan within the
+timing target. The routed database, GDS and the full `signoff` run are the
+next work, with the open items listed in `signoff/pending`.
+
+The cell count is more than twice the requirements' estimate of about 32,000 at
+every slot count. The four coalescing queues and the four lanes hold most of
+the logic and do not scale with the slot count, so the planned eight slots are
+kept. The locked limits plan 64,000 cells, and the size check allows 1.5 times
+that.
+
+The design is one flat level, so the flat timing of the hierarchy is the
+level's own timing from `signoff`.
+
 
 ## Using the repository
 
