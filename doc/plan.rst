@@ -368,6 +368,27 @@ east macro column     histograms e and pi (north pair) and K and p (south pair),
 east strip            best hypothesis and PID output registers
 ====================  ==========================================================================================================================================
 
+At eight slots the first placement gave the following floorplan. The
+synthesized cells after the scan swap and the eight SRAMs take 2,288,304 um2,
+so a core of 4.32 mm2 holds them at 53%. At 1.6:1 that is 2,628.5 by
+1,644.3 um, and the die adds a 10.08 um margin on every side (2,648.64 by
+1,664.46 um). The west channels are capped at 250 um, and the height that is
+left over goes to the middle band.
+
+=========================  ==========================
+region                     size (um)
+=========================  ==========================
+west strip                 120.0 wide
+west macro column          784.5 plus halos, from x = 133.9
+central column             946.0 wide
+east macro column          702.8 plus halos, from x = 1,872.0
+east strip                 60.0 wide
+west channels              250.0 high
+east channels              358.2 high
+middle band                371.9 high
+pin-edge halos             18.9 (four rows and the hold cells)
+=========================  ==========================
+
 The hit and track ports are on the west edge, the PID word on the east edge,
 and the register port, the test ports and ``cfg_clk`` on the south edge.
 ``core_clk`` enters at the middle of the west edge. Signals use Metal2 to
