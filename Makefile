@@ -51,8 +51,11 @@ views: final
 	cp $(RESULTS)/6_final.spef $(VIEWS)/dirc_pid.spef
 	cp $(ROOT)/constraints/dirc_pid.sdc $(VIEWS)/dirc_pid.sdc
 
-signoff:
-	signoff run signoff/dirc_pid.toml
+# the whole flow, the sign-off command and the project's own checks
+signoff: final
+	signoff run signoff/dirc_pid.toml -j $(NUM_CORES); verdict=$$?; \
+	NUM_CORES=$(NUM_CORES) scripts/own_checks.sh; own=$$?; \
+	exit $$((verdict | own))
 
 # the test command of the continuous integration
 ci:

@@ -1,0 +1,39 @@
+#!/usr/bin/env bash
+# Project checks on the routed design
+set -uo pipefail
+cd "$(dirname "$0")/.."
+cores="${NUM_CORES:-4}"
+results=build/flow/results/ihp-sg13g2/dirc_pid/base
+mkdir -p build/own
+passed=0
+failed=0
+failed_steps=()
+
+# Run one check and count its outcome
+check() {
+  local name="$1"
+  shift
+  echo "own_checks: === $name"
+  if "$@" 2>&1 | tee "build/own/${name// /_}.log"; then
+    echo "own_checks: pass $name"
+    passed=$((passed + 1))
+  else
+    echo "own_checks: FAIL $name"
+    failed=$((failed + 1))
+    failed_steps+=("$name")
+  fi
+}
+
+check "floorplan and scan targets" env PLACED_ODB="$results/6_final.odb" FLOORPLAN_ODB="$results/2_floorplan.odb" \
+  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+check "flops behind clock gates" env DB="$results/6_final.odb" \
+  openroad -no_init -no_splash -exit scripts/gated_flops.tcl
+check "four-state reset" scripts/xcheck.sh "$results/6_final.v" build/own/xcheck
+check "scan shift" scripts/scan_shift.sh "$results/6_final.odb" "$results/6_final.v"
+check "clock insertion and skew" env DB="$results/6_final.odb" SPEF="$results/6_final.spef" \
+  openroad -no_init -no_splash -exit scripts/clock_tree.tcl
+check "power ratios" python3 scripts/power_ratios.py "$cores"
+
+echo "own_checks: failed: ${failed_steps[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
