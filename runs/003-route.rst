@@ -55,7 +55,30 @@ which cross the west channels. Repair took it to +0.002 ns and hold to
 Detailed route
 --------------
 
-DETAILED_ROUTE_TEXT
+The first detailed route did not converge. Its first pass took 26:42 on eight
+threads and ended with 47,985 violations, most of them on Metal2::
+
+  Viol/Layer      Metal1   Via1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+  Metal Spacing        0      0  10883      0    538      0     75      0     55
+  Recheck            123      0   6707      0   4453      0   1699      0   1685
+  Short                0    126  16584    140   4642      9    141      4    104
+
+Global routing had reserved a flat 30% of every layer, which let it fill
+Metal2 to 40% and Metal3 to 55% while Metal4 carried 14%. Metal2 is also the
+layer of the cells' pins, so the detailed router had no room for pin access.
+The run was stopped in its second pass.
+
+The fix is to reserve 65% of Metal2, 50% of Metal3 and 15% above in global
+routing, so that vertical wiring moves to Metal4. The flow sets the reserves at
+the floorplan, where the placer reads them too, so the placer keeps its flat
+30% (``flow/place_routing.tcl``) and the router gets its own reserves in a
+hook that runs just before it (``flow/global_route.tcl``). The first try of
+this, from the clock-tree database, ended global routing with exactly the
+same demand on every layer as before (Metal2 247,531 and Metal3 398,570), so
+the per-layer reserves did not reach the router. It was stopped before
+detailed routing. Finding why the hook's reserves are not applied, and then
+judging the result at global route and at the end of the first detailed pass,
+is the next step.
 
 Not checked in this run: sign-off timing on extracted parasitics, DRC, LVS, IR
 drop and power. They are in the sign-off record.

@@ -6,12 +6,14 @@ slow corner with 5% OCV and the locked uncertainty. Hold is at the corner the
 stage reports. Area is the standard-cell area without fill. The record of each
 run that decided something is linked from its number.
 
-=====  ===========================  =========  ====================  =========  ==========  ========  ==========  ===============
-run    stage reached                commit     WNS (ns)              TNS (ns)   hold (ns)   overflow  DRC count   cell area (um2)
-=====  ===========================  =========  ====================  =========  ==========  ========  ==========  ===============
-001    synthesis at 4, 8, 12 slots  1231e9e    --                    --         --          --        --          --
-002    detailed placement           48ceb07    -0.02 (GP), +0.06     0.00       -0.68 (a)   0 (b)     --          1,423,368
-003    ROW003
-=====  ===========================  =========  ====================  =========  ==========  ========  ==========  ===============
+===  =============================  =======  ====================  ==========  ============  ========  =========  ===============
+run  stage reached                  commit   WNS (ns)              TNS (ns)    hold (ns)     overflow  DRC count  cell area (um2)
+===  =============================  =======  ====================  ==========  ============  ========  =========  ===============
+001  synthesis at 4, 8, 12 slots    1231e9e  --                    --          --            --        --         --
+002  detailed placement             48ceb07  -0.02 (GP), +0.06     0.00        -0.68 (a)     0 (b)     --         1,423,368
+003  detailed route, not converged  8aac719  -0.009 (CTS), +0.002  0.00        +0.050        0         47,985     --
+===  =============================  =======  ====================  ==========  ============  ========  =========  ===============
 
-(a) before the clock tree, at the SRAM inputs. (b) trial global route.
+(a) before the clock tree, at the SRAM inputs. (b) trial global route. The DRC
+count of run 003 is the router's violations after its first pass.
+
