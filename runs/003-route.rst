@@ -72,13 +72,12 @@ The fix is to reserve 65% of Metal2, 50% of Metal3 and 15% above in global
 routing, so that vertical wiring moves to Metal4. The flow sets the reserves at
 the floorplan, where the placer reads them too, so the placer keeps its flat
 30% (``flow/place_routing.tcl``) and the router gets its own reserves in a
-hook that runs just before it (``flow/global_route.tcl``). The first try of
-this, from the clock-tree database, ended global routing with exactly the
-same demand on every layer as before (Metal2 247,531 and Metal3 398,570), so
-the per-layer reserves did not reach the router. It was stopped before
-detailed routing. Finding why the hook's reserves are not applied, and then
-judging the result at global route and at the end of the first detailed pass,
-is the next step.
+hook that runs just before it (``flow/global_route.tcl``). A first rerun from
+the clock-tree database still read the old flat reserve, because the script
+had not been rewritten, and gave exactly the same demand on every layer
+(Metal2 247,531, Metal3 398,570). It decided nothing and was stopped.
+
+GRT_ATTEMPT_3
 
 Not checked in this run: sign-off timing on extracted parasitics, DRC, LVS, IR
 drop and power. They are in the sign-off record.

@@ -58,7 +58,7 @@ that.
 The design is one flat level, so the flat timing of the hierarchy is the
 level's own timing from `signoff`.
 
-`make ci` takes about 45 minutes on four threads, over the 20-minute aim,
+`make ci` takes about 41 minutes on four threads, over the 20-minute aim,
 because the flow through placement alone takes about 28 minutes at this size.
 
 ## Using the repository
