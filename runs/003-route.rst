@@ -77,7 +77,28 @@ the clock-tree database still read the old flat reserve, because the script
 had not been rewritten, and gave exactly the same demand on every layer
 (Metal2 247,531, Metal3 398,570). It decided nothing and was stopped.
 
-GRT_ATTEMPT_3
+With the reserves in place, global routing from the same clock-tree database
+again finished with no overflow, and moved about a third of the Metal2 demand
+to Metal4 and Metal5::
+
+  Metal2          304177        164363           54.04%             0 /  0 /  0
+  Metal3          530377        313613           59.13%             0 /  0 /  0
+  Metal4          752115        167818           22.31%             0 /  0 /  0
+  Metal5          907191        273075           30.10%             0 /  0 /  0
+
+========  ==================  ==================
+layer     demand, flat 30%    demand, per layer
+========  ==================  ==================
+Metal2    247,531             164,363
+Metal3    398,570             313,613
+Metal4    86,695              167,818
+Metal5    178,727             273,075
+========  ==================  ==================
+
+The wire length rose from 8.42 to 8.51 m, and setup before repair read
+-1.73 ns over 802 endpoints (against -2.19 ns over 495), again in the lane
+dot-product stages. Its timing repair and detailed route were still running when this record was
+written, so whether the first detailed pass now converges is not known.
 
 Not checked in this run: sign-off timing on extracted parasitics, DRC, LVS, IR
 drop and power. They are in the sign-off record.
