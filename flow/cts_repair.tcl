@@ -11,6 +11,43 @@ source $::env(DIRC_SDC_FILE)
 # Sign-off times them in mode shift at 25 MHz and by case analysis in mode
 # func; hold stays checked here, so shift paths still get hold repair.
 set_false_path -setup -from [get_ports {scan_en test_mode core_rst_n cfg_rst_n}]
+
+# Move each clock gate whose gated clock net is long beside the root buffer
+# of its gated tree. The tree builder puts that buffer at the centre of the
+# gate's registers, and sg13g2_slgcp_1, the only gate with a test enable,
+# cannot drive a long net: in the first global route, the write-data gate of
+# the K bank drove 158 um around a macro with a slew of 1.04 ns, and the hold
+# repair behind it stalled. The enable net takes the distance instead.
+proc move_gates_to_tree_roots { limit_um } {
+  set block [ord::get_db_block]
+  set limit [expr {round($limit_um * [$block getDbUnitsPerMicron])}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match "sg13g2_*lgcp_*" [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+      continue
+    }
+    set box [$net getTermBBox]
+    if {[$box dx] + [$box dy] <= $limit} {
+      continue
+    }
+    foreach term [$net getITerms] {
+      if {[$term getInst] ne $inst} {
+        set root [$term getInst]
+      }
+    }
+    $inst setLocation {*}[$root getLocation]
+    puts "cts_repair: moved [$inst getName] beside [$root getName]"
+    incr moved
+  }
+  puts "cts_repair: moved $moved clock gates"
+}
+move_gates_to_tree_roots 50
+detailed_placement
+
 estimate_parasitics -placement
 
 repair_timing_helper
