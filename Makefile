@@ -11,17 +11,25 @@ VIEWS := $(ROOT)/build/views
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(DESIGN_CONFIG) \
 	WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+SLOTS ?= 8
+# Remove a stage's results when the content of its inputs has changed,
+# since the flow itself compares only dates.
+STAMPS = python3 $(ROOT)/scripts/stage_stamps.py $(WORK_HOME)
+STAMP_VARS = SLOTS=$(SLOTS)
 
 .PHONY: synth floorplan place cts route final views signoff ci clean
 
 synth:
+	$(STAMPS) synth $(STAMP_VARS)
 	$(ORFS) synth
 
 floorplan: synth
+	$(STAMPS) floorplan $(STAMP_VARS)
 	$(ORFS) floorplan
 
 # global placement, repair and legalization, then the stage checks
 place: floorplan
+	$(STAMPS) place $(STAMP_VARS)
 	$(ORFS) place
 	RESULTS_DIR=$(RESULTS) SDC_FILE=$(ROOT)/constraints/dirc_pid.sdc \
 		$(OPENROAD) $(ROOT)/flow/check_place.tcl
@@ -29,12 +37,15 @@ place: floorplan
 		$(OPENROAD) $(ROOT)/scripts/check_floorplan.tcl
 
 cts: place
+	$(STAMPS) cts $(STAMP_VARS)
 	$(ORFS) cts
 
 route: cts
+	$(STAMPS) route $(STAMP_VARS)
 	$(ORFS) route
 
 final: route
+	$(STAMPS) finish $(STAMP_VARS)
 	$(ORFS) finish
 
 # Write each corner's timing view in a session of its own, so that the fast
