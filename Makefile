@@ -6,6 +6,7 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 WORK_HOME ?= $(ROOT)/build/flow
 DESIGN_CONFIG := $(ROOT)/flow/config.mk
 RESULTS := $(WORK_HOME)/results/ihp-sg13g2/dirc_pid/base
+ECO_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/dirc_pid/eco
 VIEWS := $(ROOT)/build/views
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(DESIGN_CONFIG) \
@@ -17,7 +18,7 @@ SLOTS ?= 8
 STAMPS = python3 $(ROOT)/scripts/stage_stamps.py $(WORK_HOME)
 STAMP_VARS = SLOTS=$(SLOTS)
 
-.PHONY: synth floorplan place cts route final views signoff ci clean
+.PHONY: synth floorplan place cts route final eco views signoff ci clean
 
 synth:
 	$(STAMPS) synth $(STAMP_VARS)
@@ -48,22 +49,34 @@ final: route
 	$(STAMPS) finish $(STAMP_VARS)
 	$(ORFS) finish
 
+# Timing ECO on the routed database (flow/eco.tcl): delay cells for the hold
+# misses left after routing, setup repair where needed, and a route of the
+# changed nets only; then the flow's final report and GDS from it.
+eco: final
+	$(STAMPS) eco $(STAMP_VARS)
+	test -f $(ECO_RESULTS)/6_final.gds || { \
+		$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+			DIRC_ECO_SOURCE=$(RESULTS) run && \
+		test -f $(ECO_RESULTS)/6_1_fill.odb && \
+		$(ORFS) FLOW_VARIANT=eco do-6_report do-gds; }
+
 # Write each corner's timing view in a session of its own, so that the fast
-# view never takes the slow corner's clock to output.
-views: final
+# view never takes the slow corner's clock to output. The views are the
+# timing ECO's.
+views: eco
 	mkdir -p $(VIEWS)
 	for corner in fast slow; do \
-		$(ORFS) do-generate_abstract CORNERS=$$corner && \
-		cp $(RESULTS)/dirc_pid_$$corner.lib $(VIEWS)/dirc_pid_$$corner.lib || exit 1; \
+		$(ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=$$corner && \
+		cp $(ECO_RESULTS)/dirc_pid_$$corner.lib $(VIEWS)/dirc_pid_$$corner.lib || exit 1; \
 	done
-	cp $(RESULTS)/6_final.gds $(VIEWS)/dirc_pid.gds
-	cp $(RESULTS)/dirc_pid.lef $(VIEWS)/dirc_pid.lef
-	cp $(RESULTS)/6_final.v $(VIEWS)/dirc_pid.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/dirc_pid.spef
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/dirc_pid.gds
+	cp $(ECO_RESULTS)/dirc_pid.lef $(VIEWS)/dirc_pid.lef
+	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/dirc_pid.v
+	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/dirc_pid.spef
 	cp $(ROOT)/constraints/dirc_pid.sdc $(VIEWS)/dirc_pid.sdc
 
 # the whole flow, the sign-off command and the project's own checks
-signoff: final
+signoff: eco
 	signoff run signoff/dirc_pid.toml -j $(NUM_CORES); verdict=$$?; \
 	NUM_CORES=$(NUM_CORES) scripts/own_checks.sh; own=$$?; \
 	exit $$((verdict | own))

@@ -3,7 +3,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 cores="${NUM_CORES:-4}"
-results=build/flow/results/ihp-sg13g2/dirc_pid/base
+# the signed-off database: the timing ECO's
+results=build/flow/results/ihp-sg13g2/dirc_pid/eco
+floorplan=build/flow/results/ihp-sg13g2/dirc_pid/base/2_floorplan.odb
 mkdir -p build/own
 passed=0
 failed=0
@@ -24,7 +26,7 @@ check() {
   fi
 }
 
-check "floorplan and scan targets" env PLACED_ODB="$results/6_final.odb" FLOORPLAN_ODB="$results/2_floorplan.odb" \
+check "floorplan and scan targets" env PLACED_ODB="$results/6_final.odb" FLOORPLAN_ODB="$floorplan" \
   openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 check "flops behind clock gates" env DB="$results/6_final.odb" \
   openroad -no_init -no_splash -exit scripts/gated_flops.tcl

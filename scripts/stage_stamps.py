@@ -12,7 +12,7 @@ builds them again. Unchanged stages keep their results whatever the dates.
 
 Usage: stage_stamps.py [--adopt] WORK_HOME STAGE [NAME=VALUE ...]
 STAGE is the last stage that the make target builds (synth, floorplan,
-place, cts, route or finish); later stages are left alone. --adopt records
+place, cts, route, finish or eco); later stages are left alone. --adopt records
 the present content as built and removes nothing: it is for a build folder
 whose results are known to come from the present files but that was made
 before stamps existed.
@@ -25,18 +25,20 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 
-# stage name, file prefix, config.mk sections, input files
+# stage name, file prefix, config.mk sections, input files, flow variant;
+# the prefix "*" takes the variant's whole folders
 STAGES = [
     ("synth", "1", ["design", "constraints", "SRAM views", "corners", "synthesis"],
-     ["rtl/*.sv", "constraints/dirc_pid.sdc"]),
+     ["rtl/*.sv", "constraints/dirc_pid.sdc"], "base"),
     ("floorplan", "2", ["floorplan"],
      ["flow/setup.tcl", "flow/scan_swap.tcl", "flow/tracks.tcl", "flow/macros.tcl",
-      "flow/pins.tcl", "flow/pdn.tcl", "flow/place_routing.tcl"]),
+      "flow/pins.tcl", "flow/pdn.tcl", "flow/place_routing.tcl"], "base"),
     ("place", "3", ["placement"],
-     ["flow/scan_stitch.tcl", "flow/supply_connect.tcl"]),
-    ("cts", "4", ["clock tree"], ["flow/cts_repair.tcl"]),
-    ("route", "5", ["routing"], ["flow/global_route.tcl"]),
-    ("finish", "6", [], []),
+     ["flow/scan_stitch.tcl", "flow/supply_connect.tcl"], "base"),
+    ("cts", "4", ["clock tree"], ["flow/cts_repair.tcl"], "base"),
+    ("route", "5", ["routing"], ["flow/global_route.tcl"], "base"),
+    ("finish", "6", [], [], "base"),
+    ("eco", "*", [], ["flow/eco.tcl"], "eco"),
 ]
 
 
@@ -61,7 +63,7 @@ def stage_hashes(variables):
     previous = hashlib.sha256(
         (previous + "\n".join(sections.get("preamble", []))).encode()).hexdigest()
     hashes = {}
-    for name, _, section_names, patterns in STAGES:
+    for name, _, section_names, patterns, _ in STAGES:
         digest = hashlib.sha256(previous.encode())
         for section in section_names:
             if section not in sections:
@@ -80,14 +82,15 @@ def stage_hashes(variables):
     return hashes
 
 
-def remove_stage(work, prefix):
+def remove_stage(work, prefix, variant):
     """Remove one stage's results, logs and reports."""
     removed = 0
     for kind in ("results", "logs", "reports", "objects"):
-        folder = work / kind / "ihp-sg13g2" / "dirc_pid" / "base"
+        folder = work / kind / "ihp-sg13g2" / "dirc_pid" / variant
         if not folder.is_dir():
             continue
-        for path in folder.glob(prefix + "_*"):
+        pattern = "*" if prefix == "*" else prefix + "_*"
+        for path in folder.glob(pattern):
             if path.is_dir():
                 shutil.rmtree(path)
             else:
@@ -117,7 +120,7 @@ def main():
     stamps = work / "stamps"
     stamps.mkdir(parents=True, exist_ok=True)
     stale = False
-    for name, prefix, _, _ in STAGES:
+    for name, prefix, _, _, variant in STAGES:
         stamp = stamps / name
         old = stamp.read_text().strip() if stamp.exists() else ""
         stale = stale or old != hashes[name]
@@ -125,7 +128,7 @@ def main():
             print(f"stage_stamps: {name} recorded as built from the present files")
             stamp.write_text(hashes[name] + "\n")
         elif stale:
-            removed = remove_stage(work, prefix)
+            removed = remove_stage(work, prefix, variant)
             if old:
                 print(f"stage_stamps: {name} inputs changed, removed {removed} files")
             elif removed:

@@ -4,14 +4,17 @@ include = ["signoff/dirc_pid.limits.toml", "signoff/dirc_pid.sources.toml"]
 design = "design.json"
 patience = 4
 
+# The signed-off database is the timing ECO's (make eco); -D variant=base
+# and -D stage=4_cts read earlier ones.
 [vars]
 power_run = "test=workload"
 stage = "6_final"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/dirc_pid/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/dirc_pid/base/$stage.odb"
-gds = "build/flow/results/ihp-sg13g2/dirc_pid/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/dirc_pid/$variant/$stage.odb"
+gds = "build/flow/results/ihp-sg13g2/dirc_pid/$variant/6_final.gds"
 
 # Memories
 [[macro]]

@@ -1,0 +1,173 @@
+# Timing ECO on the routed database
+#
+# Reads the routed database of the base run, extracts its parasitics, repairs
+# the hold and setup misses that remain, and routes the changed nets again
+# without touching the rest of the wiring. Writes 6_1_fill.odb and its SDC
+# into the ECO run's results, from which the flow's final report and GDS
+# steps continue (make eco).
+#
+# Environment: DIRC_ECO_SOURCE, the results folder of the routed run.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+set source_dir $::env(DIRC_ECO_SOURCE)
+# Margins over the SDC's own hold uncertainty and over zero setup slack (ns),
+# for the difference between this extraction and sign-off's corners.
+set hold_margin 0.03
+set setup_margin 0.02
+
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $source_dir/6_final.odb
+read_sdc $source_dir/6_final.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+set block [ord::get_db_block]
+
+# Each signal net's pins with their instances' places, to find afterwards
+# the nets whose wiring no longer fits.
+proc net_signature { net } {
+  set pins {}
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    lappend pins "[$inst getName]/[[$term getMTerm] getName]@[join [$inst getLocation] ,]@[[$inst getMaster] getName]"
+  }
+  foreach term [$net getBTerms] {
+    lappend pins "port/[$term getName]"
+  }
+  return [lsort $pins]
+}
+
+proc signal_nets { block } {
+  set nets {}
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    lappend nets $net
+  }
+  return $nets
+}
+
+proc report_slack { tag } {
+  puts "eco: $tag: setup [format %.3f [sta::worst_slack_cmd max]] ns,\
+    hold [format %.3f [sta::worst_slack_cmd min]] ns,\
+    setup TNS [format %.3f [sta::total_negative_slack_cmd max]] ns"
+}
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_slack "routed"
+
+array set before {}
+foreach net [signal_nets $block] {
+  set before([$net getName]) [net_signature $net]
+}
+
+remove_fillers
+global_route -start_incremental
+# Hold: a delay cell in front of each endpoint that misses the margin, round
+# by round, at the endpoint's own cell. The flow's hold repair twice stalled
+# on this design, adding a buffer a pass without gain (runs/004), so the ECO
+# uses this plain loop. An endpoint gets a cell only where its setup slack
+# stays above the cell's slow-corner delay with margin to spare.
+proc fix_hold { margin setup_margin rounds } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    # Read every endpoint first: a path end does not survive a netlist edit.
+    set targets {}
+    foreach end [find_timing_paths -path_delay min -group_path_count 100000 \
+                   -endpoint_path_count 1 -slack_max $margin] {
+      set pin [get_property $end endpoint]
+      set name [get_full_name $pin]
+      # Removal checks at asynchronous resets are not delayed here.
+      if {[regexp {/(RESET_B|SET_B)$} $name]} {
+        continue
+      }
+      lappend targets [list $name [get_property $end slack]]
+    }
+    # Setup slack only now: asking for it frees the path ends above.
+    set checked {}
+    foreach target $targets {
+      lappend checked [list {*}$target [get_property [sta::find_pin [lindex $target 0]] slack_max]]
+    }
+    set targets $checked
+    set inserted 0
+    set skipped 0
+    foreach target $targets {
+      lassign $target name hold setup
+      if {$margin - $hold < 0.15} {
+        set cell sg13g2_dlygate4sd1_1
+        set cost 0.8
+      } else {
+        set cell sg13g2_dlygate4sd3_1
+        set cost 1.6
+      }
+      if {$setup < $cost + $setup_margin} {
+        incr skipped
+        continue
+      }
+      set pin [sta::find_pin $name]
+      set place [[sta::sta_to_db_inst [$pin instance]] getLocation]
+      set cell_name "eco_hold_${round}_$inserted"
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+        -location [list [expr {[lindex $place 0] / double($dbu)}] [expr {[lindex $place 1] / double($dbu)}]] \
+        -buffer_name $cell_name -net_name "${cell_name}_net"
+      incr inserted
+    }
+    puts "eco: hold round $round: [llength $targets] endpoints under [format %.3f $margin] ns,\
+      $inserted delay cells, $skipped left for lack of setup slack"
+    if {$inserted == 0} {
+      break
+    }
+  }
+}
+
+fix_hold $hold_margin $setup_margin 6
+report_slack "after hold cells"
+if {[sta::worst_slack_cmd max] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -verbose
+}
+detailed_placement
+check_placement -verbose
+
+# Remove the wiring of every net whose pins changed or moved, so that the
+# router connects it afresh.
+set changed 0
+foreach net [signal_nets $block] {
+  set name [$net getName]
+  if { [info exists before($name)] && $before($name) eq [net_signature $net] } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+  incr changed
+}
+puts "eco: $changed nets to route again"
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+  -droute_end_iter 64 -verbose 1
+# Protect long rerouted nets again, as the flow does after its own route.
+if { [repair_antennas] } {
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+    -droute_end_iter 64 -verbose 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_slack "after the ECO"
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
