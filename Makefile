@@ -58,7 +58,7 @@ eco: final
 		$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 			DIRC_ECO_SOURCE=$(RESULTS) run && \
 		test -f $(ECO_RESULTS)/6_1_fill.odb && \
-		$(ORFS) FLOW_VARIANT=eco do-6_report do-gds; }
+		$(ORFS) FLOW_VARIANT=eco SKIP_REPORT_METRICS=1 do-6_report do-gds; }
 
 # Write each corner's timing view in a session of its own, so that the fast
 # view never takes the slow corner's clock to output. The views are the

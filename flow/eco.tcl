@@ -19,7 +19,7 @@ set setup_margin 0.02
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $source_dir/6_final.odb
-read_sdc $source_dir/6_final.sdc
+read_sdc $source_dir/6_1_fill.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
@@ -53,14 +53,19 @@ proc signal_nets { block } {
   return $nets
 }
 
+# The timer's own commands give seconds.
 proc report_slack { tag } {
-  puts "eco: $tag: setup [format %.3f [sta::worst_slack_cmd max]] ns,\
-    hold [format %.3f [sta::worst_slack_cmd min]] ns,\
-    setup TNS [format %.3f [sta::total_negative_slack_cmd max]] ns"
+  puts "eco: $tag: setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns,\
+    hold [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns,\
+    setup TNS [format %.3f [expr {[sta::total_negative_slack_cmd max] * 1e9}]] ns"
 }
 
+# The resizer reads parasitics from a SPEF, not from an extraction in the
+# same session (it then saw no setup miss on a database with -1.2 ns).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/eco_routed.spef
+read_spef $::env(RESULTS_DIR)/eco_routed.spef
 report_slack "routed"
 
 array set before {}
@@ -70,6 +75,12 @@ foreach net [signal_nets $block] {
 
 remove_fillers
 global_route -start_incremental
+
+# Setup first, since the hold cells below go only where setup slack allows:
+# slew and capacitance, then the setup paths, within a bounded effort.
+repair_design -verbose
+repair_timing -setup -setup_margin $setup_margin -max_iterations 200 -verbose
+report_slack "after setup repair"
 # Hold: a delay cell in front of each endpoint that misses the margin, round
 # by round, at the endpoint's own cell. The flow's hold repair twice stalled
 # on this design, adding a buffer a pass without gain (runs/004), so the ECO
@@ -85,8 +96,9 @@ proc fix_hold { margin setup_margin rounds } {
                    -endpoint_path_count 1 -slack_max $margin] {
       set pin [get_property $end endpoint]
       set name [get_full_name $pin]
-      # Removal checks at asynchronous resets are not delayed here.
-      if {[regexp {/(RESET_B|SET_B)$} $name]} {
+      # Removal checks at asynchronous resets are not delayed here, and nor
+      # are output ports, which have no cell of their own to stand beside.
+      if {[regexp {/(RESET_B|SET_B)$} $name] || ![string match */* $name]} {
         continue
       }
       lappend targets [list $name [get_property $end slack]]
@@ -130,9 +142,6 @@ proc fix_hold { margin setup_margin rounds } {
 
 fix_hold $hold_margin $setup_margin 6
 report_slack "after hold cells"
-if {[sta::worst_slack_cmd max] < $setup_margin} {
-  repair_timing -setup -setup_margin $setup_margin -verbose
-}
 detailed_placement
 check_placement -verbose
 

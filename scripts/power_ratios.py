@@ -9,12 +9,18 @@ RUNS = {"full": "test=workload", "idle": "test=idle", "quarter": "test=quarter"}
 BARS = {"idle": 15.0, "quarter": 45.0}
 
 
-def measure(name, run, cores):
+def start(name, run, cores):
+    """Start signoff's power check on one workload."""
     out = Path("build/signoff/power-" + name)
     command = ["signoff", "run", "signoff/dirc_pid.toml", "--only", "power",
                "-D", "power_run=" + run, "--out", str(out), "-j", str(cores)]
     print("power_ratios: " + " ".join(command), flush=True)
-    subprocess.run(command, check=False)
+    log = open(f"build/signoff/power-{name}.log", "w")
+    return subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT), out
+
+
+def read(name, out):
+    """Standard-cell power of one finished run."""
     report = out / "report.json"
     if not report.exists():
         sys.exit(f"power_ratios: FAIL, no report from the {name} run")
@@ -29,7 +35,12 @@ def measure(name, run, cores):
 
 def main():
     cores = sys.argv[1] if len(sys.argv) > 1 else "4"
-    cells = {name: measure(name, run, cores) for name, run in RUNS.items()}
+    Path("build/signoff").mkdir(parents=True, exist_ok=True)
+    # The three runs are independent: run them side by side.
+    runs = {name: start(name, run, cores) for name, run in RUNS.items()}
+    for process, _ in runs.values():
+        process.wait()
+    cells = {name: read(name, out) for name, (_, out) in runs.items()}
     if cells["full"] <= 0:
         sys.exit("power_ratios: FAIL, full-load power is not positive")
     failed = False
