@@ -51,7 +51,8 @@ final: route
 
 # Timing ECO on the routed database (flow/eco.tcl): delay cells for the hold
 # misses left after routing, setup repair where needed, and a route of the
-# changed nets only; then the flow's final report and GDS from it.
+# changed nets only; then the flow's final report and GDS from it. Its route
+# does not converge yet (runs/004), so sign-off reads the flow's database.
 eco: final
 	$(STAMPS) eco $(STAMP_VARS)
 	test -f $(ECO_RESULTS)/6_final.gds || { \
@@ -61,22 +62,21 @@ eco: final
 		$(ORFS) FLOW_VARIANT=eco SKIP_REPORT_METRICS=1 do-6_report do-gds; }
 
 # Write each corner's timing view in a session of its own, so that the fast
-# view never takes the slow corner's clock to output. The views are the
-# timing ECO's.
-views: eco
+# view never takes the slow corner's clock to output.
+views: final
 	mkdir -p $(VIEWS)
 	for corner in fast slow; do \
-		$(ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=$$corner && \
-		cp $(ECO_RESULTS)/dirc_pid_$$corner.lib $(VIEWS)/dirc_pid_$$corner.lib || exit 1; \
+		$(ORFS) do-generate_abstract CORNERS=$$corner && \
+		cp $(RESULTS)/dirc_pid_$$corner.lib $(VIEWS)/dirc_pid_$$corner.lib || exit 1; \
 	done
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/dirc_pid.gds
-	cp $(ECO_RESULTS)/dirc_pid.lef $(VIEWS)/dirc_pid.lef
-	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/dirc_pid.v
-	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/dirc_pid.spef
+	cp $(RESULTS)/6_final.gds $(VIEWS)/dirc_pid.gds
+	cp $(RESULTS)/dirc_pid.lef $(VIEWS)/dirc_pid.lef
+	cp $(RESULTS)/6_final.v $(VIEWS)/dirc_pid.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/dirc_pid.spef
 	cp $(ROOT)/constraints/dirc_pid.sdc $(VIEWS)/dirc_pid.sdc
 
 # the whole flow, the sign-off command and the project's own checks
-signoff: eco
+signoff: final
 	signoff run signoff/dirc_pid.toml -j $(NUM_CORES); verdict=$$?; \
 	NUM_CORES=$(NUM_CORES) scripts/own_checks.sh; own=$$?; \
 	exit $$((verdict | own))

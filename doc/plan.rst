@@ -403,3 +403,32 @@ Standard cells take Metal1 rails. Metal5 stripes cross the SRAMs' Metal4
 supply pins, and TopMetal1 stripes over the whole core are the block's supply
 pins. The static IR drop is at most 3% of the supply on each rail, fed where
 the chip's TopMetal2 straps cross the TopMetal1 stripes.
+
+Clock trees, routing and timing closure
+---------------------------------------
+
+Each clock gets its own tree, built for the Liberty fanout limit of 8
+(clusters of at most 8 sinks within 60 um, buffers every 100 um on the
+trunk). The clock gates are the sinks of the ungated tree, and each gate's
+registers form a tree of their own below it. After the tree is built, the
+constraints are read again, so that the port budgets count from the mean
+clock arrival at the registers, and timing is repaired at the slow and fast
+corners with a hold margin of 0.05 ns.
+
+A clock gate drives a single root buffer. Where that buffer ends up more than
+50 um from its gate, the gate is moved beside it before the repair, because
+``sg13g2_slgcp_1`` cannot drive a long net: the enable net takes the distance
+instead.
+
+Global routing keeps back 65% of Metal2 and 50% of Metal3 for pin access,
+and 15% of Metal4 and Metal5. Setup is repaired on global-route parasitics;
+hold is not, because the flow's hold repair stalled there on this design.
+After detailed routing, a timing ECO on the routed database extracts the
+parasitics, puts a delay cell in front of each endpoint whose hold slack is
+under 0.03 ns (on top of the constraints' 50 ps), where setup slack allows,
+repairs setup if needed, and routes only the nets whose pins changed or
+moved. Its route does not converge yet, so the flow's routed database is the
+one signed off, with its hold misses open.
+
+Fill uses plain fill cells only, since the kit's decap cells break rule M1.b
+next to routed wires.

@@ -42,6 +42,21 @@ proc net_signature { net } {
   return [lsort $pins]
 }
 
+# Nets that end on a macro pin or a port. The router leaves short diagonal
+# jogs onto those off-track pins, and refuses to read them back (DRT-1010),
+# so such nets are routed again as a whole.
+proc off_grid_ends { net } {
+  if { [llength [$net getBTerms]] > 0 } {
+    return 1
+  }
+  foreach term [$net getITerms] {
+    if { [[[$term getInst] getMaster] isBlock] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc signal_nets { block } {
   set nets {}
   foreach net [$block getNets] {
@@ -150,7 +165,8 @@ check_placement -verbose
 set changed 0
 foreach net [signal_nets $block] {
   set name [$net getName]
-  if { [info exists before($name)] && $before($name) eq [net_signature $net] } {
+  if { [info exists before($name)] && $before($name) eq [net_signature $net]
+       && ![off_grid_ends $net] } {
     continue
   }
   set wire [$net getWire]

@@ -12,8 +12,12 @@ run  stage reached                  commit   WNS (ns)              TNS (ns)    h
 001  synthesis at 4, 8, 12 slots    1231e9e  --                    --          --            --        --         --
 002  detailed placement             48ceb07  -0.02 (GP), +0.06     0.00        -0.68 (a)     0 (b)     --         1,423,368
 003  detailed route, not converged  8aac719  -0.009 (CTS), +0.002  0.00        +0.050        0         47,985     --
+004  routed, GDS, sign-off run      fe92c90  -1.901 (c)            -263.7 (c)  -0.234 (c)    0         0          1,625,715
 ===  =============================  =======  ====================  ==========  ============  ========  =========  ===============
 
 (a) before the clock tree, at the SRAM inputs. (b) trial global route. The DRC
-count of run 003 is the router's violations after its first pass.
+count of run 003 is the router's violations after its first pass. (c)
+sign-off's timing on extracted parasitics, slow corner with maximum RC for
+setup and fast corner with minimum RC for hold; the DRC count of run 004 is
+the router's, and the kit's deck is in the sign-off record.
 

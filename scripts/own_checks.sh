@@ -3,9 +3,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 cores="${NUM_CORES:-4}"
-# the signed-off database: the timing ECO's
-results=build/flow/results/ihp-sg13g2/dirc_pid/eco
-floorplan=build/flow/results/ihp-sg13g2/dirc_pid/base/2_floorplan.odb
+# the signed-off database
+results=build/flow/results/ihp-sg13g2/dirc_pid/base
+floorplan="$results/2_floorplan.odb"
 mkdir -p build/own
 passed=0
 failed=0

@@ -9,11 +9,13 @@ RUNS = {"full": "test=workload", "idle": "test=idle", "quarter": "test=quarter"}
 BARS = {"idle": 15.0, "quarter": 45.0}
 
 
-def start(name, run, cores):
+def start(name, run, cores, defines):
     """Start signoff's power check on one workload."""
     out = Path("build/signoff/power-" + name)
     command = ["signoff", "run", "signoff/dirc_pid.toml", "--only", "power",
                "-D", "power_run=" + run, "--out", str(out), "-j", str(cores)]
+    for define in defines:
+        command += ["-D", define]
     print("power_ratios: " + " ".join(command), flush=True)
     log = open(f"build/signoff/power-{name}.log", "w")
     return subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT), out
@@ -34,10 +36,12 @@ def read(name, out):
 
 
 def main():
+    # arguments: thread count, then NAME=VALUE settings for signoff's [vars]
     cores = sys.argv[1] if len(sys.argv) > 1 else "4"
+    defines = sys.argv[2:]
     Path("build/signoff").mkdir(parents=True, exist_ok=True)
     # The three runs are independent: run them side by side.
-    runs = {name: start(name, run, cores) for name, run in RUNS.items()}
+    runs = {name: start(name, run, cores, defines) for name, run in RUNS.items()}
     for process, _ in runs.values():
         process.wait()
     cells = {name: read(name, out) for name, (_, out) in runs.items()}

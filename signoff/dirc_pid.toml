@@ -4,12 +4,13 @@ include = ["signoff/dirc_pid.limits.toml", "signoff/dirc_pid.sources.toml"]
 design = "design.json"
 patience = 4
 
-# The signed-off database is the timing ECO's (make eco); -D variant=base
-# and -D stage=4_cts read earlier ones.
+# The signed-off database is the flow's routed one; -D variant=eco reads the
+# timing ECO's (make eco, whose route does not finish yet) and -D stage=4_cts
+# an earlier stage.
 [vars]
 power_run = "test=workload"
 stage = "6_final"
-variant = "eco"
+variant = "base"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/dirc_pid/base/1_2_yosys.v"
@@ -73,6 +74,11 @@ reason = "holding registers stable until the acknowledge falls, loaded in the co
 what = "unread_input"
 names = ["hit_data[29]", "hit_data[30]", "hit_data[31]", "hit_data[32]", "hit_data[33]", "hit_data[34]", "hit_data[35]", "hit_data[36]", "hit_data[37]", "hit_data[38]", "hit_data[39]", "hit_data[40]", "hit_data[41]", "hit_data[42]", "hit_data[43]", "hit_data[44]", "hit_data[45]", "hit_data[46]", "hit_data[47]", "trk_data[125]", "trk_data[126]", "trk_data[127]"]
 reason = "reserved fields of the hit word and the track descriptor, ignored by the specification"
+
+# DRC: the kit's main rules, as at a release of a block of over 10,000
+# cells; the extra rules take over an hour on this die.
+[decks]
+extra_rules = false
 
 # Power
 [power]
