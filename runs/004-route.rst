@@ -108,9 +108,53 @@ the flow from synthesis again, which did not fit in this run.
 Mode shift failed setup by -7.98 ns on ``core_rst_n`` into the register
 port's copy of the core reset: the 10 ns port budget of shift against the
 8.333 ns bound of the functional crossings. The mode-shift constraints now
-bound the crossings by one 40 ns shift period (not yet timed on a database).
+bound the crossings by one 40 ns shift period, and the whole run below found
+no setup miss in mode shift.
 
-LVS of this database passed (1,675 s; the SRAMs are the kit's black boxes).
+Whole sign-off run
+------------------
+
+``signoff run signoff/dirc_pid.toml`` on this database (about 45 minutes
+with six jobs) passed lock, design, bench, coverage, mutants, size,
+gatesim, equiv, rtl, structure, crossings, placement, macros, grid, routing,
+antenna, power, ir, drc, lvs, corners, parasitics, sdc, constrained and
+exceptions, apart from rows of the pending list that no longer held, which
+were then removed. It failed slack, electrical and clocks as above, and
+record, since no run had been recorded. Figures:
+
+================================  ==============================================
+figure                            value
+================================  ==============================================
+cell area (no fill, no macros)    1,625,715 um2
+die area                          4.409 mm2 (2,648.64 x 1,664.46 um)
+wire length                       6.597 m
+power, full-load workload         153.75 mW (61.54 mW in the SRAMs)
+IR drop                           1.34% on VDD, 1.20% on VSS
+router violations                 0
+DRC, LVS                          clean (kit's main rules; SRAMs as black boxes)
+================================  ==============================================
+
+The project's own checks (``scripts/own_checks.sh``) on the same database:
+
+================================  ==============================================
+check                             result
+================================  ==============================================
+floorplan and scan targets        pass
+flops behind clock gates          pass, 95.7%
+four-state reset                  pass
+scan shift through every chain    pass
+clock insertion and skew          ``core_clk`` mean 3.496 ns, spread 0.954 ns
+                                  (9,863 register and 12 SRAM pins);
+                                  ``cfg_clk`` 0.970 ns and 0.039 ns
+power ratios                      fail: idle 21.0% (bar 15%), quarter 42.5%
+                                  (bar 45%)
+================================  ==============================================
+
+At idle the standard cells draw 19.38 mW against 92.22 mW at full load, and
+17.18 mW of it is clock power. By instance, the size-16 buffers of the
+``core_clk`` tree that stay active at idle take 11 mW and the 224 delay
+buffers that balance the ungated registers against the gated trees 5 mW;
+the flops take 2 mW and the 428 gates 1 mW.
 
 Timing ECO
 ----------
