@@ -21,3 +21,6 @@ sign-off's timing on extracted parasitics, slow corner with maximum RC for
 setup and fast corner with minimum RC for hold; the DRC count of run 004 is
 the router's, and the kit's deck is in the sign-off record.
 
+
+``runs/signoff.csv`` holds the main figures of the last whole sign-off run;
+it is written by ``signoff run signoff/dirc_pid.toml --record`` (run 004).

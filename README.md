@@ -45,7 +45,11 @@ three workloads. Bench figures come from the same sign-off run.
 
 ## Status
 
-The design is **not signed off**. The RTL, the reference model and the bench
+The design is **not signed off**. The last whole run of
+`signoff run signoff/dirc_pid.toml --record` on the run 004 database ended
+`SIGNOFF OPEN dirc_pid (not signed off): 26 passed; open: slack, clocks,
+electrical`, and the project's own checks passed five of six, the power
+ratios failing on idle power. The RTL, the reference model and the bench
 are complete at full size, and the bench passes all ten runs with full
 coverage and the mutant bars. The design is routed to GDS with no router
 violation and passes LVS, but it misses timing, the electrical limits and
