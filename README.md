@@ -15,8 +15,8 @@ exactly 44 cycles after the close. The block is built for IHP SG13G2 at
 
 Figures come from the runs in `runs/index.rst`. The routed database is run
 004 (flow of commit fe92c90). The sign-off figures come from a whole
-`signoff run signoff/dirc_pid.toml` on that database (run 004, constraints
-and configuration as of the commit that records it), and the power ratios
+`signoff run signoff/dirc_pid.toml --record` on that database (constraints,
+configuration and pending list of commit 5a96755), and the power ratios
 from `scripts/power_ratios.py`, which runs `signoff`'s power check on the
 three workloads. Bench figures come from the same sign-off run.
 
