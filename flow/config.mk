@@ -59,6 +59,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+# Estimate wires with per-layer values fitted to sign-off's extraction
+# (scripts/rc_fit.py): the platform's values put Metal5 at 0.086 fF/um where
+# the extraction reads 0.187, and vias at 2 ohm where it reads 20.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
 
 # placement
 export PLACE_DENSITY = 0.55
@@ -67,12 +71,23 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export DIRC_CORE_CHAINS = 15
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply_connect.tcl
+# Repair slew and capacitance to 70% and 75% of the Liberty limits, for the
+# difference between the flow's estimates and sign-off's extraction and
+# corners (SRAM inputs at 0.595 ns slow against 0.476 ns typical).
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 25
 
 # clock tree
-# Keep every tree net within the Liberty fanout limit of 8.
-export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+# Keep every tree net within the Liberty fanout limit of 8 (clusters of 8
+# within 60 um, a buffer every 100 um). Build the trees of sg13g2_buf_4, the
+# delay buffers too, since the tree builder picks sg13g2_buf_16 unaided and
+# the ungated core_clk tree then takes 16 mW at idle; add no dummy loads.
+# The post-tree hook sizes the leaf buffers up to sg13g2_buf_8. CTS_ARGS
+# replaces the flow's own arguments, so all are given here.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 100 -buf_list sg13g2_buf_4 -root_buf sg13g2_buf_4 \
+  -dont_use_dummy_load
 # Repair after the tree in the hook, once the SDC has been read again, so that
 # the port budgets count from the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1

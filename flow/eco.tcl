@@ -20,7 +20,7 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $source_dir/6_final.odb
 read_sdc $source_dir/6_1_fill.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
@@ -89,6 +89,9 @@ foreach net [signal_nets $block] {
 }
 
 remove_fillers
+# The flow's routing layers and layer adjustments, which the database does
+# not keep.
+source [file join [file dirname [info script]] global_route.tcl]
 global_route -start_incremental
 
 # Setup first, since the hold cells below go only where setup slack allows:
@@ -96,66 +99,8 @@ global_route -start_incremental
 repair_design -verbose
 repair_timing -setup -setup_margin $setup_margin -max_iterations 200 -verbose
 report_slack "after setup repair"
-# Hold: a delay cell in front of each endpoint that misses the margin, round
-# by round, at the endpoint's own cell. The flow's hold repair twice stalled
-# on this design, adding a buffer a pass without gain (runs/004), so the ECO
-# uses this plain loop. An endpoint gets a cell only where its setup slack
-# stays above the cell's slow-corner delay with margin to spare.
-proc fix_hold { margin setup_margin rounds } {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  for {set round 1} {$round <= $rounds} {incr round} {
-    # Read every endpoint first: a path end does not survive a netlist edit.
-    set targets {}
-    foreach end [find_timing_paths -path_delay min -group_path_count 100000 \
-                   -endpoint_path_count 1 -slack_max $margin] {
-      set pin [get_property $end endpoint]
-      set name [get_full_name $pin]
-      # Removal checks at asynchronous resets are not delayed here, and nor
-      # are output ports, which have no cell of their own to stand beside.
-      if {[regexp {/(RESET_B|SET_B)$} $name] || ![string match */* $name]} {
-        continue
-      }
-      lappend targets [list $name [get_property $end slack]]
-    }
-    # Setup slack only now: asking for it frees the path ends above.
-    set checked {}
-    foreach target $targets {
-      lappend checked [list {*}$target [get_property [sta::find_pin [lindex $target 0]] slack_max]]
-    }
-    set targets $checked
-    set inserted 0
-    set skipped 0
-    foreach target $targets {
-      lassign $target name hold setup
-      if {$margin - $hold < 0.15} {
-        set cell sg13g2_dlygate4sd1_1
-        set cost 0.8
-      } else {
-        set cell sg13g2_dlygate4sd3_1
-        set cost 1.6
-      }
-      if {$setup < $cost + $setup_margin} {
-        incr skipped
-        continue
-      }
-      set pin [sta::find_pin $name]
-      set place [[sta::sta_to_db_inst [$pin instance]] getLocation]
-      set cell_name "eco_hold_${round}_$inserted"
-      insert_buffer -buffer_cell $cell -load_pins [list $pin] \
-        -location [list [expr {[lindex $place 0] / double($dbu)}] [expr {[lindex $place 1] / double($dbu)}]] \
-        -buffer_name $cell_name -net_name "${cell_name}_net"
-      incr inserted
-    }
-    puts "eco: hold round $round: [llength $targets] endpoints under [format %.3f $margin] ns,\
-      $inserted delay cells, $skipped left for lack of setup slack"
-    if {$inserted == 0} {
-      break
-    }
-  }
-}
-
-fix_hold $hold_margin $setup_margin 6
+source [file join [file dirname [info script]] hold_fix.tcl]
+fix_hold eco_hold $hold_margin $setup_margin 6
 report_slack "after hold cells"
 detailed_placement
 check_placement -verbose

@@ -11,12 +11,15 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
-# Repair setup only at global route, with the flow's own arguments. Three
-# times the hold repair here stalled on one scan-data endpoint of the K bank's
+# Repair setup at global route with the flow's own arguments, then hold by
+# delay cells at the endpoints (flow/hold_fix.tcl). Three times the flow's own
+# hold repair here stalled on one scan-data endpoint of the K bank's
 # write-data registers (-0.030 ns, at margins of 0.05 and 0), adding a buffer
-# a pass without gain (runs/004). Hold is repaired after detailed routing by
+# a pass without gain (runs/004). What remains after detailed routing goes to
 # the timing ECO (flow/eco.tcl) on extracted parasitics.
+source [file join [file dirname [info script]] hold_fix.tcl]
 proc repair_timing_helper { args } {
   log_cmd repair_timing -setup -setup_margin 0 \
     -repair_tns $::env(TNS_END_PERCENT) -match_cell_footprint -verbose
+  fix_hold grt_hold $::env(HOLD_SLACK_MARGIN) 0.1 6
 }

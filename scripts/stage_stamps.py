@@ -32,11 +32,11 @@ STAGES = [
      ["rtl/*.sv", "constraints/dirc_pid.sdc"], "base"),
     ("floorplan", "2", ["floorplan"],
      ["flow/setup.tcl", "flow/scan_swap.tcl", "flow/tracks.tcl", "flow/macros.tcl",
-      "flow/pins.tcl", "flow/pdn.tcl", "flow/place_routing.tcl"], "base"),
+      "flow/pins.tcl", "flow/pdn.tcl", "flow/place_routing.tcl", "flow/set_rc.tcl"], "base"),
     ("place", "3", ["placement"],
      ["flow/scan_stitch.tcl", "flow/supply_connect.tcl"], "base"),
     ("cts", "4", ["clock tree"], ["flow/cts_repair.tcl"], "base"),
-    ("route", "5", ["routing"], ["flow/global_route.tcl"], "base"),
+    ("route", "5", ["routing"], ["flow/global_route.tcl", "flow/hold_fix.tcl"], "base"),
     ("finish", "6", [], [], "base"),
     ("eco", "*", [], ["flow/eco.tcl"], "eco"),
 ]
