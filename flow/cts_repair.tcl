@@ -102,6 +102,7 @@ detailed_placement
 
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] port_buffers.tcl]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -1,8 +1,9 @@
 # Timing ECO on the routed database
 #
 # Reads the routed database of the base run, extracts its parasitics, repairs
-# the hold and setup misses that remain, and routes the changed nets again
-# without touching the rest of the wiring. Writes 6_1_fill.odb and its SDC
+# the slew, capacitance, setup and hold misses that remain with the unchanged
+# cells held in place, and routes every signal net again in detail from an
+# incremental global route. Writes 6_1_fill.odb and its SDC
 # into the ECO run's results, from which the flow's final report and GDS
 # steps continue (make eco).
 #
@@ -14,7 +15,7 @@ set source_dir $::env(DIRC_ECO_SOURCE)
 # Margins over the SDC's own hold uncertainty and over zero setup slack (ns),
 # for the difference between this extraction and sign-off's corners.
 set hold_margin 0.03
-set setup_margin 0.02
+set setup_margin 0.25
 
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -40,21 +41,6 @@ proc net_signature { net } {
     lappend pins "port/[$term getName]"
   }
   return [lsort $pins]
-}
-
-# Nets that end on a macro pin or a port. The router leaves short diagonal
-# jogs onto those off-track pins, and refuses to read them back (DRT-1010),
-# so such nets are routed again as a whole.
-proc off_grid_ends { net } {
-  if { [llength [$net getBTerms]] > 0 } {
-    return 1
-  }
-  foreach term [$net getITerms] {
-    if { [[[$term getInst] getMaster] isBlock] } {
-      return 1
-    }
-  }
-  return 0
 }
 
 proc signal_nets { block } {
@@ -84,6 +70,10 @@ read_spef $::env(RESULTS_DIR)/eco_routed.spef
 report_slack "routed"
 
 array set before {}
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 foreach net [signal_nets $block] {
   set before([$net getName]) [net_signature $net]
 }
@@ -102,25 +92,47 @@ report_slack "after setup repair"
 source [file join [file dirname [info script]] hold_fix.tcl]
 fix_hold eco_hold $hold_margin $setup_margin 6
 report_slack "after hold cells"
+# Legalize only the new and resized cells. A moved neighbour takes its
+# wiring into the next cell's pins: on the run 004 database, ten delay cells
+# legalized among free cells moved 79 others and left 1,690 violations, 1,132
+# of them Metal1 spacing, after the router's first pass.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+       && [dict get $masters $name] eq [[$inst getMaster] getName] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco: [llength $locked] unchanged cells locked for legalization"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
-# Remove the wiring of every net whose pins changed or moved, so that the
-# router connects it afresh.
+# Count the nets whose pins changed or moved, then remove the wiring of every
+# signal net, so that the router connects all of them afresh from the global
+# route. A detailed route of the changed nets alone, in a session of its own,
+# read about 1,600 violations on the untouched wiring after its first pass
+# (1,132 of them Metal1 spacing) whatever the change was (ten or twenty delay
+# cells, with or without locked neighbours), and kept them in its next pass;
+# with 5,594 changed nets it read 242,285 at 40% of its first pass.
 set changed 0
+set destroyed 0
 foreach net [signal_nets $block] {
   set name [$net getName]
-  if { [info exists before($name)] && $before($name) eq [net_signature $net]
-       && ![off_grid_ends $net] } {
-    continue
+  if { ![info exists before($name)] || $before($name) ne [net_signature $net] } {
+    incr changed
   }
   set wire [$net getWire]
   if { $wire ne "NULL" } {
     odb::dbWire_destroy $wire
+    incr destroyed
   }
-  incr changed
 }
-puts "eco: $changed nets to route again"
+puts "eco: $changed nets changed; wiring of $destroyed nets removed"
 
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \

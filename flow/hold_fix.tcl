@@ -46,11 +46,18 @@ proc fix_hold { prefix margin setup_margin rounds } {
         incr skipped
         continue
       }
+      # Place the cell at the endpoint pin, not at its instance's origin: an
+      # SRAM's origin lies up to 760 um from its pins, and a delay cell there
+      # drove A_DIN of the table 2 SRAM with 1.92 ns of slew (run 005).
       set pin [sta::find_pin $name]
-      set place [[sta::sta_to_db_inst [$pin instance]] getLocation]
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      if {!$found} {
+        set place [[sta::sta_to_db_inst [$pin instance]] getLocation]
+        lassign $place x y
+      }
       set cell_name "${prefix}_${round}_$inserted"
       insert_buffer -buffer_cell $cell -load_pins [list $pin] \
-        -location [list [expr {[lindex $place 0] / double($dbu)}] [expr {[lindex $place 1] / double($dbu)}]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name $cell_name -net_name "${cell_name}_net"
       incr inserted
     }

@@ -35,7 +35,7 @@ STAGES = [
       "flow/pins.tcl", "flow/pdn.tcl", "flow/place_routing.tcl", "flow/set_rc.tcl"], "base"),
     ("place", "3", ["placement"],
      ["flow/scan_stitch.tcl", "flow/supply_connect.tcl"], "base"),
-    ("cts", "4", ["clock tree"], ["flow/cts_repair.tcl"], "base"),
+    ("cts", "4", ["clock tree"], ["flow/cts_repair.tcl", "flow/port_buffers.tcl"], "base"),
     ("route", "5", ["routing"], ["flow/global_route.tcl", "flow/hold_fix.tcl"], "base"),
     ("finish", "6", [], [], "base"),
     ("eco", "*", [], ["flow/eco.tcl"], "eco"),
