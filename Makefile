@@ -1,6 +1,7 @@
 # DIRC PID engine build
 
 NUM_CORES ?= 4
+BENCH_JOBS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 WORK_HOME ?= $(ROOT)/build/flow
@@ -49,10 +50,10 @@ final: route
 	$(STAMPS) finish $(STAMP_VARS)
 	$(ORFS) finish
 
-# Timing ECO on the routed database (flow/eco.tcl): delay cells for the hold
-# misses left after routing, setup repair where needed, and a route of the
-# changed nets only; then the flow's final report and GDS from it. Its route
-# does not converge yet (runs/004), so sign-off reads the flow's database.
+# Timing ECO on the routed database (flow/eco.tcl): slew, capacitance and
+# setup repair on extracted parasitics, delay cells for the hold misses left
+# after routing, and a detailed route of every signal net from an incremental
+# global route; then the flow's final report and GDS from it.
 eco: final
 	$(STAMPS) eco $(STAMP_VARS)
 	test -f $(ECO_RESULTS)/6_final.gds || { \
@@ -83,7 +84,7 @@ signoff: final
 
 # the test command of the continuous integration
 ci:
-	NUM_CORES=$(NUM_CORES) scripts/ci.sh
+	NUM_CORES=$(NUM_CORES) BENCH_JOBS=$(BENCH_JOBS) scripts/ci.sh
 
 clean:
 	rm -rf $(WORK_HOME) $(VIEWS)

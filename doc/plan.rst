@@ -410,25 +410,41 @@ Clock trees, routing and timing closure
 Each clock gets its own tree, built for the Liberty fanout limit of 8
 (clusters of at most 8 sinks within 60 um, buffers every 100 um on the
 trunk). The clock gates are the sinks of the ungated tree, and each gate's
-registers form a tree of their own below it. After the tree is built, the
-constraints are read again, so that the port budgets count from the mean
-clock arrival at the registers, and timing is repaired at the slow and fast
-corners with a hold margin of 0.05 ns.
+registers form a tree of their own below it. The trees are built of
+``sg13g2_buf_4``, delay buffers included, with no dummy loads: the ungated
+part of the ``core_clk`` tree runs at idle, and built of ``sg13g2_buf_16``,
+as the tree builder picks unaided, it takes about 16 mW there. A leaf
+buffer whose clock pins see more than 0.12 ns of slew at the slow corner
+(about 0.08 ns at the typical one, against the 0.15 ns limit) is then sized
+to ``sg13g2_buf_8``. After the tree is built, the constraints are read again,
+so that the port budgets count from the mean clock arrival at the
+registers, and timing is repaired at the slow and fast corners with a hold
+margin of 0.05 ns.
 
 A clock gate drives a single root buffer. Where that buffer ends up more than
 50 um from its gate, the gate is moved beside it before the repair, because
 ``sg13g2_slgcp_1`` cannot drive a long net: the enable net takes the distance
 instead.
 
+The flow estimates wires with per-layer resistance and capacitance fitted to
+sign-off's extraction of a routed run (``flow/set_rc.tcl``, written by
+``scripts/rc_fit.py``), with sign-off's capacitance scale at the slow and fast
+corners. The platform's own values read 0.086 fF/um on Metal5, which carries
+the long west-east nets, where the extraction reads 0.187, so a routed
+database missed setup by 1.9 ns that global route had read as met. Slew and
+capacitance are repaired to 70% and 75% of the Liberty limits.
+
 Global routing keeps back 65% of Metal2 and 50% of Metal3 for pin access,
-and 15% of Metal4 and Metal5. Setup is repaired on global-route parasitics;
-hold is not, because the flow's hold repair stalled there on this design.
-After detailed routing, a timing ECO on the routed database extracts the
-parasitics, puts a delay cell in front of each endpoint whose hold slack is
-under 0.03 ns (on top of the constraints' 50 ps), where setup slack allows,
-repairs setup if needed, and routes only the nets whose pins changed or
-moved. Its route does not converge yet, so the flow's routed database is the
-one signed off, with its hold misses open.
+and 15% of Metal4 and Metal5. Setup is repaired on global-route parasitics,
+and hold by a delay cell in front of each endpoint whose hold slack is under
+the margin, where setup slack allows (``flow/hold_fix.tcl``); the flow's own
+hold repair stalled there on this design. After detailed routing, a timing
+ECO on the routed database (``flow/eco.tcl``) extracts the parasitics,
+repairs slew, capacitance, setup and hold with the same delay cells,
+legalizes only the new and resized cells, and routes every signal net again
+in detail from an incremental global route. A detailed route of the changed
+nets alone left about 1,600 violations on the untouched wiring, whatever the
+change.
 
 Fill uses plain fill cells only, since the kit's decap cells break rule M1.b
 next to routed wires.

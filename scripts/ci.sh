@@ -33,9 +33,23 @@ expect_failure() {
 }
 
 step "queue depth against the rated load" python3 model/dirc_model.py --depth-check
-step "signoff lock, design, bench, coverage and mutants" \
-  signoff run signoff/dirc_pid.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j "$cores"
+# The bench checks and the flow through placement share no file, so the
+# first runs in the background, on jobs of its own, while the second runs.
+bench_jobs="${BENCH_JOBS:-4}"
+bench_log=build/ci/bench_signoff.log
+signoff run signoff/dirc_pid.toml --only lock,design,bench,coverage,mutants \
+  --out build/signoff/ci -j "$bench_jobs" >"$bench_log" 2>&1 &
+bench_pid=$!
 step "flow through placement with its stage checks" make place NUM_CORES="$cores"
+
+# Report the background bench checks once they end, with their output.
+bench_checks() {
+  local status=0
+  wait "$bench_pid" || status=$?
+  cat "$bench_log"
+  return "$status"
+}
+step "signoff lock, design, bench, coverage and mutants" bench_checks
 step "signoff early on the placed database" \
   signoff run signoff/dirc_pid.toml --early "$results/3_place.odb" --out build/signoff/ci-early -j "$cores"
 step "damaged copy of the placed database" \

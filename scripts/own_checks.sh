@@ -3,9 +3,10 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 cores="${NUM_CORES:-4}"
-# the signed-off database
-results=build/flow/results/ihp-sg13g2/dirc_pid/base
-floorplan="$results/2_floorplan.odb"
+# the signed-off database: the flow's own (base) or the timing ECO's (eco)
+variant="${VARIANT:-base}"
+results="build/flow/results/ihp-sg13g2/dirc_pid/$variant"
+floorplan=build/flow/results/ihp-sg13g2/dirc_pid/base/2_floorplan.odb
 mkdir -p build/own
 passed=0
 failed=0
@@ -34,7 +35,7 @@ check "four-state reset" scripts/xcheck.sh "$results/6_final.v" build/own/xcheck
 check "scan shift" scripts/scan_shift.sh "$results/6_final.odb" "$results/6_final.v"
 check "clock insertion and skew" env DB="$results/6_final.odb" SPEF="$results/6_final.spef" \
   openroad -no_init -no_splash -exit scripts/clock_tree.tcl
-check "power ratios" python3 scripts/power_ratios.py "$cores"
+check "power ratios" python3 scripts/power_ratios.py "$cores" "variant=$variant"
 
 echo "own_checks: failed: ${failed_steps[*]:-none}"
 echo "$passed passed, $failed failed"
