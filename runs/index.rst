@@ -13,14 +13,16 @@ run  stage reached                  commit   WNS (ns)              TNS (ns)    h
 002  detailed placement             48ceb07  -0.02 (GP), +0.06     0.00        -0.68 (a)     0 (b)     --         1,423,368
 003  detailed route, not converged  8aac719  -0.009 (CTS), +0.002  0.00        +0.050        0         47,985     --
 004  routed, GDS, sign-off run      fe92c90  -1.901 (c)            -263.7 (c)  -0.234 (c)    0         0          1,625,715
+005  routed, GDS, sign-off run      4d060d1  -0.198 (c)            -1.597 (c)  -0.082 (c)    0         0          1,547,712
 ===  =============================  =======  ====================  ==========  ============  ========  =========  ===============
 
 (a) before the clock tree, at the SRAM inputs. (b) trial global route. The DRC
 count of run 003 is the router's violations after its first pass. (c)
 sign-off's timing on extracted parasitics, slow corner with maximum RC for
 setup and fast corner with minimum RC for hold; the DRC count of run 004 is
-the router's, and the kit's deck is in the sign-off record.
+the router's, and the kit's deck is in the sign-off record. Run 005's
+whole sign-off run was not recorded (``runs/005-route.rst``).
 
 
-``runs/signoff.csv`` holds the main figures of the last whole sign-off run;
+``runs/signoff.csv`` holds the main figures of the last recorded whole sign-off run;
 it is written by ``signoff run signoff/dirc_pid.toml --record`` (run 004).
