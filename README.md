@@ -85,9 +85,9 @@ The design is one flat level, so the flat timing of the hierarchy is the
 level's own timing from `signoff`.
 
 `make ci` runs the bench checks beside the flow through placement, the flow
-on eight threads; it took about 36 minutes on four threads before that
-change, over the 20-minute aim, because the flow through placement alone
-takes most of it at this size.
+on eight threads. On a clean clone with an empty HOME it passed in 35
+minutes (12 of 12 steps), over the 20-minute aim, because the flow through
+placement alone takes most of it at this size.
 
 ## Using the repository
 
