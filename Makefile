@@ -50,15 +50,20 @@ final: route
 	$(STAMPS) finish $(STAMP_VARS)
 	$(ORFS) finish
 
-# Timing ECO on the routed database (flow/eco.tcl): slew, capacitance and
-# setup repair on extracted parasitics, delay cells for the hold misses left
-# after routing, and a detailed route of every signal net from an incremental
-# global route; then the flow's final report and GDS from it.
+# Timing ECO on the routed database (flow/eco.tcl): sign-off's extraction of
+# the routed database for each corner, then slew, capacitance and setup
+# repair, clock buffers and misplaced delay cells moved to their pins, port
+# buffers, delay cells for the hold misses, and a detailed route of every
+# signal net from an incremental global route; then the flow's final report
+# and GDS from it.
+ECO_SPEF = $(ROOT)/build/signoff/eco-source
 eco: final
 	$(STAMPS) eco $(STAMP_VARS)
 	test -f $(ECO_RESULTS)/6_final.gds || { \
+		signoff run signoff/dirc_pid.toml --only parasitics -D variant=base \
+			--out $(ECO_SPEF) -j $(NUM_CORES) && \
 		$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-			DIRC_ECO_SOURCE=$(RESULTS) run && \
+			DIRC_ECO_SOURCE=$(RESULTS) DIRC_ECO_SPEF_DIR=$(ECO_SPEF)/parasitics run && \
 		test -f $(ECO_RESULTS)/6_1_fill.odb && \
 		$(ORFS) FLOW_VARIANT=eco SKIP_REPORT_METRICS=1 do-6_report do-gds; }
 
@@ -76,10 +81,11 @@ views: final
 	cp $(RESULTS)/6_final.spef $(VIEWS)/dirc_pid.spef
 	cp $(ROOT)/constraints/dirc_pid.sdc $(VIEWS)/dirc_pid.sdc
 
-# the whole flow, the sign-off command and the project's own checks
-signoff: final
-	signoff run signoff/dirc_pid.toml -j $(NUM_CORES); verdict=$$?; \
-	NUM_CORES=$(NUM_CORES) scripts/own_checks.sh; own=$$?; \
+# the whole flow with the timing ECO, the sign-off command and the project's
+# own checks, on the ECO's database
+signoff: eco
+	signoff run signoff/dirc_pid.toml -D variant=eco -j $(NUM_CORES); verdict=$$?; \
+	VARIANT=eco NUM_CORES=$(NUM_CORES) scripts/own_checks.sh; own=$$?; \
 	exit $$((verdict | own))
 
 # the test command of the continuous integration

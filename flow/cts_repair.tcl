@@ -102,8 +102,9 @@ detailed_placement
 
 estimate_parasitics -placement
 
-source [file join [file dirname [info script]] port_buffers.tcl]
 repair_timing_helper
+source [file join [file dirname [info script]] port_buffers.tcl]
+buffer_bare_ports cts_port
 detailed_placement
 check_placement -verbose
 global_connect

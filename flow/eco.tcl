@@ -7,15 +7,24 @@
 # into the ECO run's results, from which the flow's final report and GDS
 # steps continue (make eco).
 #
-# Environment: DIRC_ECO_SOURCE, the results folder of the routed run.
+# Environment: DIRC_ECO_SOURCE, the results folder of the routed run;
+# DIRC_ECO_SPEF_DIR, where given, sign-off's extraction of that database
+# (its parasitics folder), read for each corner in place of the script's own.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set source_dir $::env(DIRC_ECO_SOURCE)
-# Margins over the SDC's own hold uncertainty and over zero setup slack (ns),
-# for the difference between this extraction and sign-off's corners.
+# Margins over the SDC's own hold uncertainty and over zero setup slack (ns):
+# for the wiring that the new route changes when sign-off's extraction is
+# read, and for the difference between this script's single-corner
+# extraction and sign-off's corners otherwise (run 005: +0.02 ns here,
+# -0.198 ns at sign-off).
 set hold_margin 0.03
-set setup_margin 0.25
+if {[env_var_exists_and_non_empty DIRC_ECO_SPEF_DIR]} {
+  set setup_margin 0.1
+} else {
+  set setup_margin 0.25
+}
 
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -63,10 +72,16 @@ proc report_slack { tag } {
 
 # The resizer reads parasitics from a SPEF, not from an extraction in the
 # same session (it then saw no setup miss on a database with -1.2 ns).
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/eco_routed.spef
-read_spef $::env(RESULTS_DIR)/eco_routed.spef
+if {[env_var_exists_and_non_empty DIRC_ECO_SPEF_DIR]} {
+  foreach {scene file} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+    read_spef -corner $scene $::env(DIRC_ECO_SPEF_DIR)/$file.spef
+  }
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/eco_routed.spef
+  read_spef $::env(RESULTS_DIR)/eco_routed.spef
+}
 report_slack "routed"
 
 array set before {}
@@ -84,12 +99,59 @@ remove_fillers
 source [file join [file dirname [info script]] global_route.tcl]
 global_route -start_incremental
 
+# Cells placed far from the one pin that they drive: the flow's delay cells
+# at an SRAM input went to the SRAM's origin, up to 760 um from the pin, and
+# drove A_DIN[60] of the table 2 SRAM with 1.92 ns of slew (run 005). Each
+# such cell moves to its load pin; legalization below takes it from there.
+proc place_at_load { block prefix limit } {
+  set dbu [$block getDbUnitsPerMicron]
+  set moved {}
+  foreach inst [$block getInsts] {
+    if {![string match "${prefix}*" [$inst getName]]} {
+      continue
+    }
+    set loads {}
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+        foreach load [[$term getNet] getITerms] {
+          if {[$load getInst] ne $inst} {
+            lappend loads $load
+          }
+        }
+      }
+    }
+    if {[llength $loads] != 1} {
+      continue
+    }
+    lassign [[lindex $loads 0] getAvgXY] found x y
+    if {!$found} {
+      continue
+    }
+    lassign [outside_macro [[lindex $loads 0] getInst] $x $y] x y
+    lassign [$inst getLocation] cx cy
+    if {abs($cx - $x) + abs($cy - $y) > $limit * $dbu} {
+      $inst setLocation $x $y
+      lappend moved [$inst getName]
+    }
+  }
+  puts "eco: [llength $moved] $prefix cells moved to their load pins"
+  return $moved
+}
+
+source [file join [file dirname [info script]] hold_fix.tcl]
+set moved [place_at_load $block grt_hold 40]
+foreach name $moved {
+  dict unset masters $name
+}
+source [file join [file dirname [info script]] port_buffers.tcl]
+buffer_bare_ports eco_port
+keep_port_buffers
+
 # Setup first, since the hold cells below go only where setup slack allows:
 # slew and capacitance, then the setup paths, within a bounded effort.
 repair_design -verbose
 repair_timing -setup -setup_margin $setup_margin -max_iterations 200 -verbose
 report_slack "after setup repair"
-source [file join [file dirname [info script]] hold_fix.tcl]
 fix_hold eco_hold $hold_margin $setup_margin 6
 report_slack "after hold cells"
 # Legalize only the new and resized cells. A moved neighbour takes its
@@ -138,11 +200,8 @@ global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
   -droute_end_iter 64 -verbose 1
 # Protect long rerouted nets again, as the flow does after its own route.
-if { [repair_antennas] } {
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-    -droute_end_iter 64 -verbose 1
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+source [file join [file dirname [info script]] antenna_rounds.tcl]
+antenna_rounds 3 $::env(REPORTS_DIR)/eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)
 global_connect

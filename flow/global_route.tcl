@@ -18,8 +18,10 @@ set_global_routing_layer_adjustment Metal5 0.15
 # a pass without gain (runs/004). What remains after detailed routing goes to
 # the timing ECO (flow/eco.tcl) on extracted parasitics.
 source [file join [file dirname [info script]] hold_fix.tcl]
+source [file join [file dirname [info script]] port_buffers.tcl]
 proc repair_timing_helper { args } {
   log_cmd repair_timing -setup -setup_margin 0 \
     -repair_tns $::env(TNS_END_PERCENT) -match_cell_footprint -verbose
   fix_hold grt_hold $::env(HOLD_SLACK_MARGIN) 0.1 6
+  buffer_bare_ports grt_port
 }

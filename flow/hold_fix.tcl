@@ -8,6 +8,29 @@
 # the flow uses this plain loop. An endpoint gets a cell only where its
 # setup slack stays above the cell's slow-corner delay with margin to spare.
 # The cells are named PREFIX_ROUND_N, their nets PREFIX_ROUND_N_net.
+# A point at a macro's pin lies inside the macro, and the legalizer then
+# takes the cell to the nearest free row at that height, beside the macro:
+# a delay cell for A_DIN[24] of the table 2 SRAM went 289 um to its west
+# (run 006's first ECO). Points inside a macro move out across its nearest
+# edge, by 1 um, into the pin-edge halo's rows (coordinates in DBU).
+proc outside_macro { inst x y } {
+  if {![[$inst getMaster] isBlock]} {
+    return [list $x $y]
+  }
+  set box [$inst getBBox]
+  if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} {
+    return [list $x $y]
+  }
+  set gap [expr {[[$inst getBlock] getDbUnitsPerMicron]}]
+  set edges [list \
+    [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - 5 * $gap}]] \
+    [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]] \
+    [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - 5 * $gap}] $y] \
+    [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y]]
+  lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
+  return [list $x $y]
+}
+
 proc fix_hold { prefix margin setup_margin rounds } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -50,11 +73,13 @@ proc fix_hold { prefix margin setup_margin rounds } {
       # SRAM's origin lies up to 760 um from its pins, and a delay cell there
       # drove A_DIN of the table 2 SRAM with 1.92 ns of slew (run 005).
       set pin [sta::find_pin $name]
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      set db_pin [sta::sta_to_db_pin $pin]
+      lassign [$db_pin getAvgXY] found x y
       if {!$found} {
-        set place [[sta::sta_to_db_inst [$pin instance]] getLocation]
+        set place [[$db_pin getInst] getLocation]
         lassign $place x y
       }
+      lassign [outside_macro [$db_pin getInst] $x $y] x y
       set cell_name "${prefix}_${round}_$inserted"
       insert_buffer -buffer_cell $cell -load_pins [list $pin] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
