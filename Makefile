@@ -51,11 +51,11 @@ final: route
 	$(ORFS) finish
 
 # Timing ECO on the routed database (flow/eco.tcl): sign-off's extraction of
-# the routed database for each corner, then slew, capacitance and setup
-# repair, clock buffers and misplaced delay cells moved to their pins, port
-# buffers, delay cells for the hold misses, and a detailed route of every
-# signal net from an incremental global route; then the flow's final report
-# and GDS from it.
+# the routed database for each corner, then misplaced delay cells moved to
+# their pins, port buffers, slew, capacitance and setup repair, delay cells
+# for the hold misses, a detailed route of every signal net from an
+# incremental global route and antenna rounds; then the flow's final report
+# and GDS from it. The clock trees stay as built.
 ECO_SPEF = $(ROOT)/build/signoff/eco-source
 eco: final
 	$(STAMPS) eco $(STAMP_VARS)

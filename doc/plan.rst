@@ -32,6 +32,33 @@ coalescing queues and the four lanes, which do not scale with the slot count,
 hold most of the logic. The smallest setting would save 6% of the cells and
 halve the tracks in flight, so the planned 8 is kept (see the run records).
 
+RTL freeze
+----------
+
+The RTL is frozen as of commit 20dd936, the last one that changed ``rtl/``.
+The frozen values are:
+
+=================================  ==========================================
+item                               frozen value
+=================================  ==========================================
+slot count ``SLOTS``               8 (256x32 two-port histogram SRAMs)
+close-to-PID latency L             44 cycles of ``core_clk``
+core at 53% utilization, 1.6:1     2,628.5 by 1,644.3 um (4.322 mm2)
+die, with a 10.08 um margin        2,648.64 by 1,664.46 um (4.409 mm2)
+=================================  ==========================================
+
+The first full pass (run 005, routed to GDS, with a whole sign-off run in both
+modes) called for no RTL change. Its worst setup paths, -0.198 ns at the slow
+corner, ran from a queue entry's address registers through the arrival match
+into the entry counters and their clock-gate enables. The worst of them spent
+0.85 ns in an ``sg13g2_buf_1`` driving 168 fF with a 1.06 ns edge, and about
+0.5 ns in each of two single-drive gates with 0.6 ns edges: a sizing miss, not
+a logic depth one. The timing ECO's repair on sign-off's extraction of that
+database took setup to +0.066 ns with cell changes only (run 006). The
+pass's other misses (hold, slew, port buffers, clock-pin slew) are layout
+misses. After the freeze, an RTL change needs a reason from a report, a
+review or a failing test, written in its commit message.
+
 Data formats
 ------------
 
@@ -439,12 +466,20 @@ and 15% of Metal4 and Metal5. Setup is repaired on global-route parasitics,
 and hold by a delay cell in front of each endpoint whose hold slack is under
 the margin, where setup slack allows (``flow/hold_fix.tcl``); the flow's own
 hold repair stalled there on this design. After detailed routing, a timing
-ECO on the routed database (``flow/eco.tcl``) extracts the parasitics,
-repairs slew, capacitance, setup and hold with the same delay cells,
-legalizes only the new and resized cells, and routes every signal net again
-in detail from an incremental global route. A detailed route of the changed
-nets alone left about 1,600 violations on the untouched wiring, whatever the
-change.
+ECO on the routed database (``flow/eco.tcl``) reads sign-off's own
+extraction of that database for the slow and fast corners (``signoff run
+--only parasitics``), so that it repairs against the figures that sign-off
+will read. It moves each delay cell more than 40 um from the one pin that it
+drives to that pin (outside the macro where that pin is an SRAM's); it puts
+a buffer on each port that meets logic without one; it repairs slew,
+capacitance and setup to a margin of 0.1 ns, then hold with the same delay
+cells; it legalizes only the new, moved and resized cells, routes every
+signal net again in detail from an incremental global route, and repeats
+antenna repair up to three rounds. It leaves the clock trees as built: moving
+clock buffers to their pins' centre on stale clock parasitics unbalanced the
+trees in run 006. A detailed
+route of the changed nets alone left about 1,600 violations on the untouched
+wiring, whatever the change.
 
 Fill uses plain fill cells only, since the kit's decap cells break rule M1.b
 next to routed wires.

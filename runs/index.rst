@@ -14,6 +14,7 @@ run  stage reached                  commit   WNS (ns)              TNS (ns)    h
 003  detailed route, not converged  8aac719  -0.009 (CTS), +0.002  0.00        +0.050        0         47,985     --
 004  routed, GDS, sign-off run      fe92c90  -1.901 (c)            -263.7 (c)  -0.234 (c)    0         0          1,625,715
 005  routed, GDS, sign-off run      4d060d1  -0.198 (c)            -1.597 (c)  -0.082 (c)    0         0          1,547,712
+006  timing ECO on run 005, routed  (d)      -1.024 (c)            --          -0.954 (c)    --        0          --
 ===  =============================  =======  ====================  ==========  ============  ========  =========  ===============
 
 (a) before the clock tree, at the SRAM inputs. (b) trial global route. The DRC
@@ -21,7 +22,10 @@ count of run 003 is the router's violations after its first pass. (c)
 sign-off's timing on extracted parasitics, slow corner with maximum RC for
 setup and fast corner with minimum RC for hold; the DRC count of run 004 is
 the router's, and the kit's deck is in the sign-off record. Run 005's
-whole sign-off run was not recorded (``runs/005-route.rst``).
+whole sign-off run was not recorded (``runs/005-route.rst``). (d) run 006 ran
+the ECO script as it stood between commits afea061 and da07b51, not
+committed; da07b51 holds it with the fixes that run 006 called for
+(``runs/006-eco.rst``).
 
 
 ``runs/signoff.csv`` holds the main figures of the last recorded whole sign-off run;

@@ -71,9 +71,16 @@ What is open, with its cause (runs/005):
   up to 394 um. Not fixed.
 - Cell count, as below.
 
-The RTL is not frozen: the queues' entry-counter enables, the worst setup
-paths, are the candidate for a last RTL change. The values held so far are
-eight slots, a latency of 44 cycles and the outline above.
+**RTL freeze.** The RTL is frozen as of commit 20dd936, the last change to
+`rtl/`: eight slots (256x32 histogram SRAMs), a close-to-PID latency L of
+44 cycles, and a core of 2,628.5 x 1,644.3 um (4.322 mm2) at 53% starting
+utilization and 1.6:1, in a die of 2,648.64 x 1,664.46 um (4.409 mm2). The
+first full pass (run 005) called for no RTL change: its worst setup path
+lost its time in undersized cells (0.85 ns in one `sg13g2_buf_1` driving
+168 fF), not in logic depth, and the timing ECO's repair took it to
++0.066 ns before routing with cell changes only (run 006). After the
+freeze, an RTL change needs a reason from a report, a review or a failing
+test, written in its commit message (`doc/plan.rst`, "RTL freeze").
 
 The cell count is more than twice the requirements' estimate of about 32,000 at
 every slot count. The four coalescing queues and the four lanes hold most of
