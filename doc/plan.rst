@@ -471,7 +471,11 @@ extraction of that database for the slow and fast corners (``signoff run
 --only parasitics``), so that it repairs against the figures that sign-off
 will read. It moves each delay cell more than 40 um from the one pin that it
 drives to that pin (outside the macro where that pin is an SRAM's); it puts
-a buffer on each port that meets logic without one; it repairs slew,
+a buffer on each port that meets logic without one; it sizes each clock-tree
+buffer whose clock pins see more than 0.20 ns at the slow corner one or two
+steps up (``sg13g2_buf_4`` to ``buf_8`` to ``buf_16``,
+``flow/clock_sizing.tcl``), in place, so that the extracted wires still
+hold; it repairs slew,
 capacitance and setup to a margin of 0.1 ns, then hold with the same delay
 cells; it legalizes only the new, moved and resized cells, routes every
 signal net again in detail from an incremental global route, and repeats

@@ -147,6 +147,13 @@ source [file join [file dirname [info script]] port_buffers.tcl]
 buffer_bare_ports eco_port
 keep_port_buffers
 
+# Clock drivers whose clock pins see a slow edge on the routed wires, before
+# the repairs, so that these time the new clock arrivals. 0.20 ns at the
+# slow corner is about 0.13 ns at the typical one (limit 0.15 ns).
+source [file join [file dirname [info script]] clock_sizing.tcl]
+size_clock_drivers 0.20 {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+report_slack "after clock sizing"
+
 # Setup first, since the hold cells below go only where setup slack allows:
 # slew and capacitance, then the setup paths, within a bounded effort.
 repair_design -verbose

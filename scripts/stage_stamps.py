@@ -38,7 +38,7 @@ STAGES = [
     ("cts", "4", ["clock tree"], ["flow/cts_repair.tcl", "flow/port_buffers.tcl"], "base"),
     ("route", "5", ["routing"], ["flow/global_route.tcl", "flow/hold_fix.tcl"], "base"),
     ("finish", "6", [], [], "base"),
-    ("eco", "*", [], ["flow/eco.tcl", "flow/antenna_rounds.tcl"], "eco"),
+    ("eco", "*", [], ["flow/eco.tcl", "flow/antenna_rounds.tcl", "flow/clock_sizing.tcl"], "eco"),
 ]
 
 
