@@ -15,6 +15,7 @@ run  stage reached                  commit   WNS (ns)              TNS (ns)    h
 004  routed, GDS, sign-off run      fe92c90  -1.901 (c)            -263.7 (c)  -0.234 (c)    0         0          1,625,715
 005  routed, GDS, sign-off run      4d060d1  -0.198 (c)            -1.597 (c)  -0.082 (c)    0         0          1,547,712
 006  timing ECO on run 005, routed  (d)      -1.024 (c)            --          -0.954 (c)    --        0          --
+007  routed, GDS, sign-off run      da07b51  -0.175 (c)            -0.317 (c)  -0.134 (c)    0         0          1,548,238
 ===  =============================  =======  ====================  ==========  ============  ========  =========  ===============
 
 (a) before the clock tree, at the SRAM inputs. (b) trial global route. The DRC
@@ -29,4 +30,4 @@ committed; da07b51 holds it with the fixes that run 006 called for
 
 
 ``runs/signoff.csv`` holds the main figures of the last recorded whole sign-off run;
-it is written by ``signoff run signoff/dirc_pid.toml --record`` (run 004).
+it is written by ``signoff run signoff/dirc_pid.toml --record`` (run 007).
