@@ -472,18 +472,20 @@ extraction of that database for the slow and fast corners (``signoff run
 will read. It moves each delay cell more than 40 um from the one pin that it
 drives to that pin (outside the macro where that pin is an SRAM's); it puts
 a buffer on each port that meets logic without one; it sizes each clock-tree
-buffer whose clock pins see more than 0.20 ns at the slow corner one or two
-steps up (``sg13g2_buf_4`` to ``buf_8`` to ``buf_16``,
-``flow/clock_sizing.tcl``), in place, so that the extracted wires still
-hold; it repairs slew,
+buffer whose loads see more than 0.20 ns at the slow corner one or two steps
+up (``sg13g2_buf_4`` to ``buf_8`` to ``buf_16``, ``flow/clock_sizing.tcl``),
+in place, so that the extracted wires still hold; it repairs slew,
 capacitance and setup to a margin of 0.1 ns, then hold with the same delay
 cells; it legalizes only the new, moved and resized cells, routes every
 signal net again in detail from an incremental global route, and repeats
-antenna repair up to three rounds. It leaves the clock trees as built: moving
-clock buffers to their pins' centre on stale clock parasitics unbalanced the
-trees in run 006. A detailed
-route of the changed nets alone left about 1,600 violations on the untouched
-wiring, whatever the change.
+antenna repair up to three rounds. The trunk's delay buffers drive wires
+that the router takes around the SRAMs (0.32 pF behind one of them in run
+007), which the tree builder cannot see; sizing them on the extraction
+took the track input registers from 0.634 to 0.194 ns after the
+registers' mean in a probe on that database (limit 0.5 ns).
+The ECO moves no clock buffer: moving them on stale clock parasitics
+unbalanced the trees in run 006. A detailed route of the changed nets alone
+left about 1,600 violations on the untouched wiring, whatever the change.
 
 Fill uses plain fill cells only, since the kit's decap cells break rule M1.b
 next to routed wires.

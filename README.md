@@ -9,66 +9,64 @@ closes, the engine sends the four window counts and the best hypothesis east,
 exactly 44 cycles after the close. The block is built for IHP SG13G2 at
 120 MHz with eight track slots.
 
-![routed layout, run 005](runs/005-route.png)
+![routed layout, run 007](runs/007-route.png)
 
 ## Targets and results
 
 Figures come from the runs in `runs/index.rst`. The routed database is run
-005 (flow of commit 4d060d1). The sign-off figures come from a whole
-`signoff run signoff/dirc_pid.toml` on that database, not recorded (the
-last recorded run, in `runs/signoff.csv`, is run 004's); the power ratios
+007 (flow of commit da07b51). The sign-off figures come from the whole
+`signoff run signoff/dirc_pid.toml -D variant=base --record` on that
+database, whose main figures are in `runs/signoff.csv`; the power ratios
 come from `scripts/power_ratios.py`, which runs `signoff`'s power check on
 the three workloads. Bench figures come from the same sign-off run.
 
 | target | requirement | measured | run | status |
 |---|---|---|---|---|
-| core clock | 120 MHz (8.333 ns), slow corner, 5% OCV, 250 ps | setup -0.198 ns in mode func, 28 of 20,852 endpoints (extracted, maximum RC) | 005 | missed |
-| hold | 50 ps, slow and fast | -0.082 ns at the fast corner (43 endpoints), -0.065 ns at the slow one (12), both modes | 005 | missed |
-| register-port clock | 30 MHz | no violating path | 005 | met, not signed off |
-| slew, capacitance, fanout | Liberty's and the SDC's; a buffer at each port | 27 pins over their slew limit at the slow corner (SRAM inputs of table 2, 1.92 ns against 0.595 ns); 18 scan ports without a buffer | 005 | missed |
-| clock-pin slew | 150 ps at typical | 338 ps, 112 of 9,957 pins over | 005 | missed |
-| port-register skew | 2% of the period or 300 ps | passed in the `clocks` check, whose `port_skew_ns` figure reads 0.527 | 005 | met |
+| core clock | 120 MHz (8.333 ns), slow corner, 5% OCV, 250 ps | setup -0.175 ns in mode func, 5 of 20,852 endpoints (extracted, maximum RC) | 007 | missed |
+| hold | 50 ps, slow and fast | -0.134 ns at the slow corner (19 endpoints), -0.111 ns at the typical and -0.092 ns at the fast one, both modes | 007 | missed |
+| register-port clock | 30 MHz | no violating path | 007 | met, not signed off |
+| slew, capacitance, fanout | Liberty's and the SDC's; a buffer at each port | no pin over its limit; a buffer at each port (`electrical` passed) | 007 | met |
+| clock-pin slew | 150 ps at typical | 277 ps, 129 of 9,957 pins over | 007 | missed |
+| port-register skew | 2% of the period or 300 ps (500 ps with macros) | track input registers 0.567 ns after the registers' mean, 114 of 253 port registers over | 007 | missed |
 | throughput | 1 hit per cycle at the rated load | `hits_per_cycle` 1.0, `increments_per_hypothesis` 1.0 | bench `workload` | met |
 | dropped increments at the rated load | 0 | `dropped_increments` 0 | bench `workload` | met |
 | close-to-PID latency | fixed, at most 64 cycles | 44 cycles in every run, spread 0 | bench, all runs | met |
 | logic cells | about 32,000 | 74,521 at 8 slots (67,436 at 4) | 001, 004 | missed, see below |
 | outline | 1.6:1 at 53% | 2,628.5 x 1,644.3 um core, 53.07% | 002 | met |
-| flops behind clock gates | at least 90% | 95.7% | 005 | met |
-| scan chains | per domain, about 700 at most | 15 chains of 651 to 658 on core_clk, 1 of 94 on cfg_clk, shift simulated on the routed netlist | 005 | met |
+| flops behind clock gates | at least 90% | 95.7% | 007 | met |
+| scan chains | per domain, about 700 at most | 15 chains of 651 to 658 on core_clk, 1 of 94 on cfg_clk, shift simulated on the routed netlist | 007 | met |
 | coverage | 90% lines and branches | 100% and 100% | bench | met |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | bench | met |
-| routing and antennas | clean | no router violation, open or short; no antenna violation | 005 | met |
-| DRC, LVS | clean | the kit's main DRC rules clean (extra rules left out, as at a release of over 10,000 cells; density not checked); LVS clean, the SRAMs as the kit's black boxes | 005 | met |
-| IR drop | 3% per rail | 0.95% at full-load power, fed at the 560 strap crossings of each net | 005 | met |
-| idle power | at most 15% of full load | 14.6% (9.80 mW of standard-cell power against 67.01 mW) | 005 | met |
-| 25% load power | at most 45% of full load | 38.4% (25.76 mW) | 005 | met |
+| routing and antennas | clean | no router violation, open or short; no antenna violation | 007 | met |
+| DRC, LVS | clean | the kit's main DRC rules clean (extra rules left out, as at a release of over 10,000 cells; density not checked); LVS clean, the SRAMs as the kit's black boxes | 007 | met |
+| IR drop | 3% per rail | 0.94% at full-load power, fed at the 560 strap crossings of each net | 007 | met |
+| idle power | at most 15% of full load | 14.6% (9.80 mW of standard-cell power against 66.95 mW) | 007 | met |
+| 25% load power | at most 45% of full load | 38.4% (25.71 mW) | 007 | met |
 
 ## Status
 
 The design is **not signed off**. The whole run of
-`signoff run signoff/dirc_pid.toml` on the run 005 database passed every
-check but slack, electrical and clocks (and record, since it was not
-recorded), and the project's own checks passed all six, the power ratios
+`signoff run signoff/dirc_pid.toml -D variant=base --record` on the run 007
+database passed 26 checks and left slack and clocks open (and failed
+electrical only because its pending row had nothing left to cover; the row
+is gone since). The project's own checks passed all six, the power ratios
 included. The RTL, the reference model and the bench are complete at full
 size, and the bench passes all ten runs with full coverage and the mutant
 bars. `signoff/pending` lists every check that fails, with its figure and
 reason.
 
-What is open, with its cause (runs/005):
+What is open, with its cause (runs/007):
 
-- Setup, -0.198 ns on 28 endpoints of the banks' queues. Run 004 missed by
-  1.901 ns because the flow's wire model gave Metal5 less than half the
-  capacitance of sign-off's extraction; the flow now reads values fitted to
-  that extraction (`scripts/rc_fit.py`). The rest is for the timing ECO
-  (`make eco`), whose whole-net route converged on run 004 but which has not
-  been run on run 005.
-- Hold, -0.082 ns, and the slew of table 2's SRAM inputs: the hold delay
-  cells at global route were placed at the SRAM's origin, far from its pins.
-  The flow now places them at the pin; not yet run.
-- Port buffers: timing repair removed those of 18 scan ports; they are now
-  kept. Not yet run.
-- Clock-pin slew, 338 ps on 112 pins: leaf nets whose registers spread over
-  up to 394 um. Not fixed.
+- Setup, -0.175 ns on 5 endpoints, the queues' entry-counter clock-gate
+  enables, behind undersized drivers (an `sg13g2_buf_2` driving 220 fF).
+- Hold, -0.134 ns at the slow corner on scan-data inputs and -0.111 ns at
+  the typical corner on table 3's SRAM enable.
+- Clock-pin slew, 277 ps on 129 pins, and port skew, the track input
+  registers 0.567 ns after the registers' mean: trunk delay buffers of
+  `sg13g2_buf_4` drive wires that the router takes around the SRAMs.
+- The timing ECO (`make eco`) on sign-off's extraction is aimed at all
+  three: it sizes the tree buffers whose loads see slow edges, repairs setup
+  and adds hold delay cells, then routes every signal net again.
 - Cell count, as below.
 
 **RTL freeze.** The RTL is frozen as of commit 20dd936, the last change to
@@ -94,7 +92,9 @@ level's own timing from `signoff`.
 `make ci` runs the bench checks beside the flow through placement, the flow
 on eight threads. On a clean clone with an empty HOME it passed in 35
 minutes (12 of 12 steps), over the 20-minute aim, because the flow through
-placement alone takes most of it at this size.
+placement alone takes most of it at this size. A clean clone of commit
+da07b51, run with the flow on three threads beside another eight-thread
+flow run, passed 12 of 12 steps in 23 minutes.
 
 ## Using the repository
 
