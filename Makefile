@@ -81,11 +81,14 @@ views: final
 	cp $(RESULTS)/6_final.spef $(VIEWS)/dirc_pid.spef
 	cp $(ROOT)/constraints/dirc_pid.sdc $(VIEWS)/dirc_pid.sdc
 
-# the whole flow with the timing ECO, the sign-off command and the project's
-# own checks, on the ECO's database
-signoff: eco
-	signoff run signoff/dirc_pid.toml -D variant=eco -j $(NUM_CORES); verdict=$$?; \
-	VARIANT=eco NUM_CORES=$(NUM_CORES) scripts/own_checks.sh; own=$$?; \
+# the whole flow, the sign-off command and the project's own checks on the
+# flow's routed database; SIGNOFF_VARIANT=eco runs the timing ECO first and
+# signs off its database instead (run 008 left it worse in setup, see
+# runs/008-eco.rst)
+SIGNOFF_VARIANT ?= base
+signoff: $(if $(filter eco,$(SIGNOFF_VARIANT)),eco,final)
+	signoff run signoff/dirc_pid.toml -D variant=$(SIGNOFF_VARIANT) -j $(NUM_CORES); verdict=$$?; \
+	VARIANT=$(SIGNOFF_VARIANT) NUM_CORES=$(NUM_CORES) scripts/own_checks.sh; own=$$?; \
 	exit $$((verdict | own))
 
 # the test command of the continuous integration

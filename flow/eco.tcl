@@ -154,10 +154,18 @@ source [file join [file dirname [info script]] clock_sizing.tcl]
 size_clock_drivers 0.20 {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 report_slack "after clock sizing"
 
-# Setup first, since the hold cells below go only where setup slack allows:
-# slew and capacitance, then the setup paths, within a bounded effort.
-repair_design -verbose
-repair_timing -setup -setup_margin $setup_margin -max_iterations 200 -verbose
+# Setup first, since the hold cells below go only where setup slack allows,
+# within a bounded effort. No repair_design: the routed database meets
+# sign-off's slew, capacitance and fanout limits (run 007), and in run 008
+# the resizer counted antenna diodes as fanout, which sign-off does not,
+# and put 37 buffers on 24 such nets, one of them on 404 fF. Setup repair
+# only sizes cells and swaps pins: a net that it creates or merges is in no
+# SPEF and is timed with no wire at all (EST-0027; an sg13g2_buf_1 on 390 fF
+# read as met in run 008, and sign-off read -1.08 ns there). Placement
+# estimates cannot stand in for those nets, since estimating after the SPEF
+# stops the repair (EST-0104).
+repair_timing -setup -setup_margin $setup_margin -max_iterations 200 -verbose \
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal
 report_slack "after setup repair"
 fix_hold eco_hold $hold_margin $setup_margin 6
 report_slack "after hold cells"
@@ -214,8 +222,12 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# Write the database before any extraction: extract_parasitics drops the
+# router's minimum-area patches, and run 008, written after it, read 15,119
+# Metal2 minimum-area violations at sign-off.
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 report_slack "after the ECO"
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -6,17 +6,18 @@ slow corner with 5% OCV and the locked uncertainty. Hold is at the corner the
 stage reports. Area is the standard-cell area without fill. The record of each
 run that decided something is linked from its number.
 
-===  =============================  =======  ====================  ==========  ============  ========  =========  ===============
-run  stage reached                  commit   WNS (ns)              TNS (ns)    hold (ns)     overflow  DRC count  cell area (um2)
-===  =============================  =======  ====================  ==========  ============  ========  =========  ===============
-001  synthesis at 4, 8, 12 slots    1231e9e  --                    --          --            --        --         --
-002  detailed placement             48ceb07  -0.02 (GP), +0.06     0.00        -0.68 (a)     0 (b)     --         1,423,368
-003  detailed route, not converged  8aac719  -0.009 (CTS), +0.002  0.00        +0.050        0         47,985     --
-004  routed, GDS, sign-off run      fe92c90  -1.901 (c)            -263.7 (c)  -0.234 (c)    0         0          1,625,715
-005  routed, GDS, sign-off run      4d060d1  -0.198 (c)            -1.597 (c)  -0.082 (c)    0         0          1,547,712
-006  timing ECO on run 005, routed  (d)      -1.024 (c)            --          -0.954 (c)    --        0          --
-007  routed, GDS, sign-off run      da07b51  -0.175 (c)            -0.317 (c)  -0.134 (c)    0         0          1,548,238
-===  =============================  =======  ====================  ==========  ============  ========  =========  ===============
+===  =============================  =======  ====================  ==========  ============  ========  ==========  ===============
+run  stage reached                  commit   WNS (ns)              TNS (ns)    hold (ns)     overflow  DRC count   cell area (um2)
+===  =============================  =======  ====================  ==========  ============  ========  ==========  ===============
+001  synthesis at 4, 8, 12 slots    1231e9e  --                    --          --            --        --          --
+002  detailed placement             48ceb07  -0.02 (GP), +0.06     0.00        -0.68 (a)     0 (b)     --          1,423,368
+003  detailed route, not converged  8aac719  -0.009 (CTS), +0.002  0.00        +0.050        0         47,985      --
+004  routed, GDS, sign-off run      fe92c90  -1.901 (c)            -263.7 (c)  -0.234 (c)    0         0           1,625,715
+005  routed, GDS, sign-off run      4d060d1  -0.198 (c)            -1.597 (c)  -0.082 (c)    0         0           1,547,712
+006  timing ECO on run 005, routed  (d)      -1.024 (c)            --          -0.954 (c)    --        0           --
+007  routed, GDS, sign-off run      da07b51  -0.175 (c)            -0.317 (c)  -0.134 (c)    0         0           1,548,238
+008  timing ECO on run 007, routed  420f9b2  -1.080 (c)            -8.744 (c)  -0.064 (c)    --        18,955 (e)  1,551,484
+===  =============================  =======  ====================  ==========  ============  ========  ==========  ===============
 
 (a) before the clock tree, at the SRAM inputs. (b) trial global route. The DRC
 count of run 003 is the router's violations after its first pass. (c)
@@ -26,7 +27,9 @@ the router's, and the kit's deck is in the sign-off record. Run 005's
 whole sign-off run was not recorded (``runs/005-route.rst``). (d) run 006 ran
 the ECO script as it stood between commits afea061 and da07b51, not
 committed; da07b51 holds it with the fixes that run 006 called for
-(``runs/006-eco.rst``).
+(``runs/006-eco.rst``). (e) sign-off's reading of the
+routed wires: the ECO's database had lost the router's minimum-area
+patches (``runs/008-eco.rst``).
 
 
 ``runs/signoff.csv`` holds the main figures of the last recorded whole sign-off run;

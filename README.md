@@ -64,9 +64,13 @@ What is open, with its cause (runs/007):
 - Clock-pin slew, 277 ps on 129 pins, and port skew, the track input
   registers 0.567 ns after the registers' mean: trunk delay buffers of
   `sg13g2_buf_4` drive wires that the router takes around the SRAMs.
-- The timing ECO (`make eco`) on sign-off's extraction is aimed at all
-  three: it sizes the tree buffers whose loads see slow edges, repairs setup
-  and adds hold delay cells, then routes every signal net again.
+- The timing ECO (`make eco`, run 008) on sign-off's extraction met port
+  skew, cut the clock-pin slew to 217 ps on 59 pins and hold to -0.064 ns,
+  but its repair put fanout buffers on nets whose antenna diodes it counted
+  as loads, timed them with no wire (setup -1.080 ns at sign-off), and its
+  database lost the router's minimum-area patches. The script is fixed
+  for all three (runs/008-eco.rst), and has not been run in full since, so
+  the hand-off database stays run 007's.
 - Cell count, as below.
 
 **RTL freeze.** The RTL is frozen as of commit 20dd936, the last change to
@@ -93,8 +97,8 @@ level's own timing from `signoff`.
 on eight threads. On a clean clone with an empty HOME it passed in 35
 minutes (12 of 12 steps), over the 20-minute aim, because the flow through
 placement alone takes most of it at this size. A clean clone of commit
-da07b51, run with the flow on three threads beside another eight-thread
-flow run, passed 12 of 12 steps in 23 minutes.
+d29c64a, with an empty HOME, the flow on four threads and the bench checks
+on two, passed 12 of 12 steps in 19 minutes 20 seconds.
 
 ## Using the repository
 
@@ -118,9 +122,9 @@ insertion and skew, and the power ratios).
 | `make ci` | the test command: lock, design and bench checks with mutants and coverage, the flow through global placement with its stage checks, the early constraint check and the floorplan check |
 | `make place` | synthesis, floorplan, scan swap, power grid and global placement |
 | `make final` | the rest of the flow to the routed database and GDS |
-| `make eco` | the timing ECO on the routed database (repair on extracted parasitics, then a detailed route of every signal net) |
+| `make eco` | the timing ECO on the routed database (clock-tree sizing, setup and hold repair on sign-off's extraction, then a detailed route of every signal net) |
 | `make views` | the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) under `build/views` |
-| `make signoff` | the whole flow from a clean checkout, `signoff run signoff/dirc_pid.toml` and the project's own checks |
+| `make signoff` | the whole flow from a clean checkout, `signoff run signoff/dirc_pid.toml` and the project's own checks on the routed database; `SIGNOFF_VARIANT=eco` runs the timing ECO first and signs off its database |
 | `python3 model/make_cases.py` | regenerates the bench cases in `tests/cases` |
 
 ## Documents
