@@ -474,9 +474,10 @@ drives to that pin (outside the macro where that pin is an SRAM's); it puts
 a buffer on each port that meets logic without one; it sizes each clock-tree
 buffer whose loads see more than 0.20 ns at the slow corner one or two steps
 up (``sg13g2_buf_4`` to ``buf_8`` to ``buf_16``, ``flow/clock_sizing.tcl``),
-in place, so that the extracted wires still hold; it repairs slew,
-capacitance and setup to a margin of 0.1 ns, then hold with the same delay
-cells; it legalizes only the new, moved and resized cells, routes every
+in place, so that the extracted wires still hold; it repairs setup to a
+margin of 0.1 ns by sizing cells and swapping pins only, since a net that it
+created would be in no SPEF and timed with no wire (run 008), then hold
+with the same delay cells as at global route; it legalizes only the new, moved and resized cells, routes every
 signal net again in detail from an incremental global route, and repeats
 antenna repair up to three rounds. The trunk's delay buffers drive wires
 that the router takes around the SRAMs (0.32 pF behind one of them in run

@@ -5,8 +5,7 @@ design = "design.json"
 patience = 4
 
 # The signed-off database is the flow's routed one; -D variant=eco reads the
-# timing ECO's (make eco, whose route does not finish yet) and -D stage=4_cts
-# an earlier stage.
+# timing ECO's (make eco) and -D stage=4_cts an earlier stage.
 [vars]
 power_run = "test=workload"
 stage = "6_final"
