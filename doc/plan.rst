@@ -477,13 +477,14 @@ up (``sg13g2_buf_4`` to ``buf_8`` to ``buf_16``, ``flow/clock_sizing.tcl``),
 in place, so that the extracted wires still hold; it repairs setup to a
 margin of 0.1 ns by sizing cells and swapping pins only, since a net that it
 created would be in no SPEF and timed with no wire (run 008), then hold
-with the same delay cells as at global route; it legalizes only the new, moved and resized cells, routes every
-signal net again in detail from an incremental global route, and repeats
-antenna repair up to three rounds. The trunk's delay buffers drive wires
-that the router takes around the SRAMs (0.32 pF behind one of them in run
-007), which the tree builder cannot see; sizing them on the extraction
-took the track input registers from 0.634 to 0.194 ns after the
-registers' mean in a probe on that database (limit 0.5 ns).
+with the same delay cells as at global route; it legalizes only the new,
+moved and resized cells, routes every signal net again in detail from an
+incremental global route, and repeats antenna repair up to three rounds.
+The trunk's delay buffers drive wires that the router takes around the
+SRAMs (0.32 pF behind one of them in run 007), which the tree builder
+cannot see; sizing them on the extraction took the track input registers
+from 0.634 to 0.194 ns after the registers' mean in a probe on that
+database (limit 0.5 ns), and run 008 passed sign-off's port-skew check.
 The ECO moves no clock buffer: moving them on stale clock parasitics
 unbalanced the trees in run 006. A detailed route of the changed nets alone
 left about 1,600 violations on the untouched wiring, whatever the change.
