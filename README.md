@@ -98,7 +98,8 @@ on eight threads. On a clean clone with an empty HOME it passed in 35
 minutes (12 of 12 steps), over the 20-minute aim, because the flow through
 placement alone takes most of it at this size. A clean clone of commit
 d29c64a, with an empty HOME, the flow on four threads and the bench checks
-on two, passed 12 of 12 steps in 19 minutes 20 seconds.
+on two, passed 12 of 12 steps in 19 minutes 20 seconds; one of commit
+4ffde3c, the same way beside an eight-thread flow run, in 21 minutes.
 
 ## Using the repository
 
