@@ -4,7 +4,6 @@ module dirc_config #(
   parameter int SLOTS = 8
 ) (
   input  logic              clk,
-  input  logic              rst_n,
   input  logic              sync_rst_n,
   input  logic              scan_en,
   input  logic              port_req,
@@ -94,30 +93,32 @@ module dirc_config #(
   // Both read high during a core reset. A request that is still high when
   // the reset ends is then not taken until it has been seen low, and
   // core_done stays high until then, so the port cannot start a new one early.
+  // Both take the retimed reset, as the edge detector does, so that start
+  // changes only at clock edges: an asynchronous reset edge in the setup
+  // window of the edge that starts a table write cannot disturb that start.
   dirc_sync #(
-    .RESET_VALUE (1'b1)
+    .RESET_VALUE (1'b1),
+    .SYNC_RESET  (1'b1)
   ) u_request_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (sync_rst_n),
     .async_in (port_req),
     .sync_out (request)
   );
 
   dirc_sync #(
-    .RESET_VALUE (1'b1)
+    .RESET_VALUE (1'b1),
+    .SYNC_RESET  (1'b1)
   ) u_cfg_reset_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (sync_rst_n),
     .async_in (port_cfg_rst_n),
     .sync_out (cfg_ready)
   );
 
   // detect a new request
-
-  // The edge detector shares the synchronizer's asynchronous reset, so start
-  // cannot pulse in the cycle in which a core reset begins.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
       request_last <= 1'b1;
     end else begin
       request_last <= request;

@@ -101,7 +101,6 @@ module dirc_pid #(
     .SLOTS (SLOTS)
   ) u_config (
     .clk            (core_clk),
-    .rst_n          (rst_n),
     .sync_rst_n     (sync_rst_n),
     .scan_en        (scan_en),
     .port_req       (port_req),

@@ -2,7 +2,9 @@
 
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000
+# Ceiling: twice the planned 74,500 logic cells at eight slots, the size
+# that the first synthesis set in place of the early estimate of 32,000.
+cells = 149000
 
 [limits]
 ir_drop_pct = 3
@@ -102,3 +104,8 @@ max = 64
 figure = "pid_latency_spread_cycles"
 value = "bench_max_pid_latency_cycles - bench_min_pid_latency_cycles"
 max = 0
+
+# Outline at RTL freeze: 2,648.64 by 1,664.46 um, 53% at 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 4409000
