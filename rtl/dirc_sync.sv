@@ -12,21 +12,18 @@ module dirc_sync #(
 
   logic first_stage;
 
-  // SYNC_RESET takes a reset that changes only at clock edges, so that the
-  // output does too. The first stage then takes no reset: it samples the
-  // crossing alone, and the reset's logic sits after it.
+  // SYNC_RESET takes a reset that changes only at clock edges and applies
+  // it after the second stage, so that the output changes only at clock
+  // edges too and no logic sits before or between the stages.
   if (SYNC_RESET) begin : g_sync_reset
-    always_ff @(posedge clk) begin
-      first_stage <= async_in;
-    end
+    logic second_stage;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        sync_out <= RESET_VALUE;
-      end else begin
-        sync_out <= first_stage;
-      end
+      first_stage <= async_in;
+      second_stage <= first_stage;
     end
+
+    assign sync_out = rst_n ? second_stage : RESET_VALUE;
   end else begin : g_async_reset
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
