@@ -37,7 +37,9 @@ export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V
 export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 
 # corners
-export CORNERS = slow fast
+# Repair at all three corners: run 007 missed hold at the typical corner only
+# (table 3's A_MEN, -0.111 ns), which a slow and fast repair cannot see.
+export CORNERS = slow typ fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # synthesis
@@ -50,6 +52,8 @@ export REMOVE_ABC_BUFFERS = 1
 # floorplan
 export CORE_ASPECT_RATIO = 0.625
 export DIRC_UTILIZATION = 53
+# Frozen outline: the core that 53% gave for the netlist of the RTL freeze.
+export DIRC_CORE_SIZE = 2628.48 1644.30
 # Keep the core origin on both track grids (21 x 0.48 and 24 x 0.42 um).
 export CORE_MARGIN = 10.08
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/setup.tcl
@@ -79,15 +83,17 @@ export CAP_MARGIN = 25
 
 # clock tree
 # Keep every tree net within the Liberty fanout limit of 8 (clusters of 8
-# within 60 um, a buffer every 100 um). Build the trees of sg13g2_buf_4, the
-# delay buffers too, since the tree builder picks sg13g2_buf_16 unaided and
-# the ungated core_clk tree then takes 16 mW at idle; add no dummy loads.
-# The post-tree hook sizes the leaf buffers up to sg13g2_buf_8. CTS_ARGS
-# replaces the flow's own arguments, so all are given here.
+# within 60 um). The trunk takes sg13g2_buf_16 every 250 um and the levels
+# below it sg13g2_buf_8, which gave 3.1 ns of insertion and 150 ps of slew
+# at the slow corner, against 5.1 ns and 320 ps for sg13g2_buf_4 every
+# 100 um. The post-tree hook sizes the leaf buffers down to what their slew
+# needs and taps the SRAM clock pins, which the pre-tree hook takes off.
+# CTS_ARGS replaces the flow's own arguments, so all are given here.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -buf_list sg13g2_buf_4 -root_buf sg13g2_buf_4 \
-  -dont_use_dummy_load
+  -distance_between_buffers 250 -buf_list sg13g2_buf_4 \
+  -root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_16 -dont_use_dummy_load
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_setup.tcl
 # Repair after the tree in the hook, once the SDC has been read again, so that
 # the port budgets count from the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -47,57 +47,16 @@ proc move_gates_to_tree_roots { limit_um } {
 }
 move_gates_to_tree_roots 50
 
-# Size up the leaf buffers of the trees that give a slow clock edge. The
-# trees are built of sg13g2_buf_4, whose switching at idle costs about 40% of
-# sg13g2_buf_16's (run 005 probes on the placed database: 6.3 against
-# 15.6 mW for the ungated core_clk tree), but a buf_4 that drives a cluster
-# of eight registers gives up to 0.35 ns of slew at the slow corner, where
-# the clock pins need 0.15 ns at the typical one. Each tree buffer that
-# drives a register, clock-gate or SRAM clock pin with more than the limit
-# at the slow corner becomes the master given; 0.12 ns at the slow corner
-# is about 0.08 ns at the typical one, which leaves room for the routed wires.
-proc size_clock_leaves { master_name limit_ns } {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $master_name]
-  set sized 0
-  set leaves 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![string match "clkbuf_*" $name] && ![string match "delaybuf_*" $name]} {
-      continue
-    }
-    set output [$inst findITerm X]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-      continue
-    }
-    # the worst slew at a clock pin of a register, clock gate or SRAM
-    set slew -1.0
-    foreach term [[$output getNet] getITerms] {
-      set sink [$term getInst]
-      if {$sink eq $inst || ![$term isInputSignal]} {
-        continue
-      }
-      if {[[$sink getMaster] isBlock] || [[$term getMTerm] getName] eq "CLK"} {
-        set pin [sta::find_pin "[$sink getName]/[[$term getMTerm] getName]"]
-        if {$pin eq "NULL" || $pin eq ""} {
-          utl::error FLW 940 "no timing pin for [$sink getName]/[[$term getMTerm] getName]"
-        }
-        set slew [expr {max($slew, [get_property $pin slew_max])}]
-      }
-    }
-    if {$slew < 0.0} {
-      continue
-    }
-    incr leaves
-    if {$slew > $limit_ns && [[$inst getMaster] getName] ne $master_name} {
-      $inst swapMaster $master
-      incr sized
-    }
-  }
-  puts "cts_repair: $sized of $leaves leaf buffers sized to $master_name"
-}
-estimate_parasitics -placement
-size_clock_leaves sg13g2_buf_8 0.12
+# Split clock nets over the fanout limit, size each leaf buffer to what its
+# slew needs, then tap the SRAM clock pins 0.5 ns ahead of the registers
+# (flow/clock_buffers.tcl). A limit of 0.15 ns at the slow corner is about
+# 0.10 ns at the typical one, which leaves room for the routed wires against
+# the 0.15 ns limit there.
+source [file join [file dirname [info script]] clock_buffers.tcl]
+split_clock_fanout 8
+detailed_placement
+trim_clock_buffers 0.15 {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+attach_sram_clocks 0.5 400 sg13g2_buf_8
 detailed_placement
 
 estimate_parasitics -placement

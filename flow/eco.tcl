@@ -73,8 +73,12 @@ proc report_slack { tag } {
 # The resizer reads parasitics from a SPEF, not from an extraction in the
 # same session (it then saw no setup miss on a database with -1.2 ns).
 if {[env_var_exists_and_non_empty DIRC_ECO_SPEF_DIR]} {
-  foreach {scene file} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
-    read_spef -corner $scene $::env(DIRC_ECO_SPEF_DIR)/$file.spef
+  set spef_files {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+  foreach name [sta::get_scenes] {
+    if {![dict exists $spef_files $name]} {
+      utl::error FLW 950 "no sign-off extraction for corner $name"
+    }
+    read_spef -corner $name $::env(DIRC_ECO_SPEF_DIR)/[dict get $spef_files $name].spef
   }
 } else {
   define_process_corner -ext_model_index 0 X

@@ -47,6 +47,12 @@ set utilization [expr {$::env(DIRC_UTILIZATION) / 100.0}]
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}]
 set core_height [expr {$core_area / $core_width}]
+
+# Keep the outline of the RTL freeze where one is given, so that a later
+# netlist does not move the macros, pins and grid.
+if {[info exists ::env(DIRC_CORE_SIZE)] && $::env(DIRC_CORE_SIZE) ne ""} {
+  lassign $::env(DIRC_CORE_SIZE) core_width core_height
+}
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {round($core_height / $row_height) * $row_height}]
 

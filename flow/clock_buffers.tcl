@@ -1,0 +1,257 @@
+# Clock tree buffers and SRAM clock taps
+
+# Take the SRAM clock pins off core_clk before the tree is built. The tree
+# builder would put them on a tree of their own, balanced to the registers,
+# and every SRAM input would then need about 1 ns of hold delay at the slow
+# corner. They are tapped from the built tree instead, ahead of the registers.
+proc detach_sram_clocks {} {
+  set block [ord::get_db_block]
+  set ::dirc_sram_clock_pins {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13*"]] {
+    if {![get_property $pin is_clock] || ![llength [get_property $pin clocks]]} {
+      continue
+    }
+    set sram_name [get_full_name [$pin instance]]
+    set pin_name [get_property $pin lib_pin_name]
+    lappend ::dirc_sram_clock_pins [list $sram_name $pin_name]
+    [[$block findInst $sram_name] findITerm $pin_name] disconnect
+  }
+  puts "sram_clock: took [llength $::dirc_sram_clock_pins] SRAM clock pins off the clock"
+}
+
+# Hang each SRAM's clock pins on one new buffer beside them, fed from the tree
+# buffer nearby whose arrival puts the pins closest to lead_ns ahead of the
+# registers' mean arrival. Only nets with fewer than seven loads are used, so
+# that the Liberty fanout limit of 8 holds.
+proc attach_sram_clocks {lead_ns radius_um buffer_master} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $buffer_master]
+  if {![info exists ::dirc_sram_clock_pins] || ![llength $::dirc_sram_clock_pins]} {
+    utl::error FLW 940 "no SRAM clock pins were taken off core_clk before the tree"
+  }
+
+  # time the built tree
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -clock core_clk] {
+    set cell [get_property [$pin instance] ref_name]
+    if {![string match "*lgcp*" $cell]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set target [expr {$mean - $lead_ns}]
+  puts [format "sram_clock: register mean %.3f ns, SRAM target %.3f ns" $mean $target]
+
+  # collect the buffers of the ungated tree that can take one more load
+  set ungated {}
+  set nets [list [[$block findBTerm core_clk] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {[$term isInputSignal] && [regexp {^(clkbuf|delaybuf)_} [$inst getName]]} {
+        dict set ungated [$inst getName] 1
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {![string match "clkbuf_*" [$inst getName]] || ![dict exists $ungated [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] > 7} {
+      continue
+    }
+    set arrival [get_property [get_pins [$inst getName]/X] arrival_max_rise]
+    lappend taps [list $inst $net $arrival {*}[$inst getLocation]]
+  }
+
+  # group the pins by SRAM
+  set by_sram {}
+  foreach entry $::dirc_sram_clock_pins {
+    dict lappend by_sram [lindex $entry 0] [lindex $entry 1]
+  }
+
+  # tap each SRAM
+  set index 0
+  dict for {sram_name pin_names} $by_sram {
+    set sram [$block findInst $sram_name]
+    set first [$sram findITerm [lindex $pin_names 0]]
+    lassign [$first getAvgXY] found x y
+    set best ""
+    set best_error 1e9
+    foreach tap $taps {
+      lassign $tap inst net arrival tx ty
+      set distance [expr {(abs($tx - $x) + abs($ty - $y)) / double($units)}]
+      if {$distance > $radius_um} {
+        continue
+      }
+      # buffer and wire delay of the new branch at the slow corner
+      set estimate [expr {$arrival + 0.12 + 0.0004 * $distance}]
+      set error [expr {abs($estimate - $target)}]
+      if {$error < $best_error} {
+        set best_error $error
+        set best $tap
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 941 "no tree buffer within $radius_um um of $sram_name"
+    }
+    lassign $best tap_inst tap_net
+    set buffer [odb::dbInst_create $block $master "sram_clkbuf_$index"]
+    set net [odb::dbNet_create $block "sram_clk_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $tap_net
+    if {[llength [$tap_net getITerms]] > 8} {
+      set position [lsearch -exact $taps $best]
+      set taps [lreplace $taps $position $position]
+    }
+    [$buffer findITerm X] connect $net
+    foreach pin_name $pin_names {
+      [$sram findITerm $pin_name] connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "sram_clock: $sram_name [join $pin_names {, }] from [$tap_inst getName]"
+    incr index
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+
+  # report the arrivals reached
+  foreach entry $::dirc_sram_clock_pins {
+    lassign $entry sram_name pin_name
+    set arrival [get_property [get_pins $sram_name/$pin_name] arrival_max_rise]
+    puts [format "sram_clock: %s/%s at %.3f ns, %.3f ns ahead of the registers" \
+      $sram_name $pin_name $arrival [expr {$mean - $arrival}]]
+  }
+}
+
+# Give each leaf buffer below a clock gate the first of the masters that
+# keeps the slew at its loads within limit_ns. The tree builder uses its
+# level buffer for the leaves of every gated subtree too, and some 1,800
+# sg13g2_buf_8 there would draw a third more clock power than the
+# sg13g2_buf_4 that most of them need.
+proc trim_clock_buffers {limit_ns masters} {
+  set block [ord::get_db_block]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+
+  # find the leaf buffers below the gates
+  set leaves {}
+  set nets [list [list [[$block findBTerm core_clk] getNet] 0]]
+  while {[llength $nets]} {
+    set nets [lassign $nets entry]
+    lassign $entry net below
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {![$term isInputSignal]} {
+        continue
+      }
+      if {[string match "*lgcp*" [[$inst getMaster] getName]]} {
+        lappend nets [list [[$inst findITerm GCLK] getNet] 1]
+        continue
+      }
+      if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]]} {
+        continue
+      }
+      set output [[$inst findITerm X] getNet]
+      lappend nets [list $output $below]
+      set leaf 1
+      foreach load [$output getITerms] {
+        if {[$load isInputSignal] && [regexp {^(clkbuf|delaybuf)_} [[$load getInst] getName]]} {
+          set leaf 0
+        }
+      }
+      if {$below && $leaf} {
+        lappend leaves [$inst getName]
+      }
+    }
+  }
+
+  # try the masters in order
+  set counts {}
+  foreach name $leaves {
+    set original [[[$block findInst $name] getMaster] getName]
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins $name/X]] -filter "direction == input"]
+    foreach master $masters {
+      replace_cell $name $master
+      set slew 0.0
+      foreach pin $loads {
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+      }
+      if {$slew <= $limit_ns} {
+        break
+      }
+    }
+    dict incr counts "$original to $master"
+  }
+  dict for {change count} $counts {
+    puts "clock_buffers: $change: $count"
+  }
+}
+
+# Split each clock net with more than limit loads among copies of its
+# driving buffer, fed from the same net, so that the Liberty fanout limit of
+# 8 holds on the clocks too. The tree builder's fan-out stage of a gated
+# subtree can leave one buffer driving 16 (u_readout.pid_clk).
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set copies 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads {}
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal]} {
+        lassign [$term getAvgXY] found x y
+        lappend loads [list $x $y $term]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {[llength $loads] <= $limit || $driver eq "NULL" \
+          || ![regexp {^(clkbuf|delaybuf)_} [[$driver getInst] getName]]} {
+      continue
+    }
+    set inst [$driver getInst]
+    set input [[$inst findITerm A] getNet]
+
+    # cut the loads into groups along the longer side
+    set xs [lsort -integer [lmap load $loads {lindex $load 0}]]
+    set ys [lsort -integer [lmap load $loads {lindex $load 1}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set loads [lsort -integer -index $axis $loads]
+    set groups [expr {int(ceil([llength $loads] / double($limit)))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    for {set group 1} {$group < $groups} {incr group} {
+      set name "[$inst getName]_split$group"
+      set copy [odb::dbInst_create $block [$inst getMaster] $name]
+      set copy_net [odb::dbNet_create $block "${name}_net"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect $input
+      [$copy findITerm X] connect $copy_net
+      set sx 0
+      set sy 0
+      set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      foreach load $members {
+        lassign $load x y term
+        $term disconnect
+        $term connect $copy_net
+        incr sx $x
+        incr sy $y
+      }
+      $copy setLocation [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+  }
+  puts "clock_buffers: $copies buffer copies for the fanout limit"
+}
