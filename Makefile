@@ -9,6 +9,9 @@ DESIGN_CONFIG := $(ROOT)/flow/config.mk
 RESULTS := $(WORK_HOME)/results/ihp-sg13g2/dirc_pid/base
 ECO_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/dirc_pid/eco
 VIEWS := $(ROOT)/build/views
+VIEWS_WORK := $(ROOT)/build/views-work
+# the database that is signed off and handed off: base or eco
+SIGNOFF_VARIANT ?= base
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(DESIGN_CONFIG) \
 	WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
@@ -67,25 +70,26 @@ eco: final
 		test -f $(ECO_RESULTS)/6_1_fill.odb && \
 		$(ORFS) FLOW_VARIANT=eco SKIP_REPORT_METRICS=1 do-6_report do-gds; }
 
-# Write each corner's timing view in a session of its own, so that the fast
-# view never takes the slow corner's clock to output.
-views: final
-	mkdir -p $(VIEWS)
-	for corner in fast slow; do \
-		$(ORFS) do-generate_abstract CORNERS=$$corner && \
-		cp $(RESULTS)/dirc_pid_$$corner.lib $(VIEWS)/dirc_pid_$$corner.lib || exit 1; \
-	done
-	cp $(RESULTS)/6_final.gds $(VIEWS)/dirc_pid.gds
-	cp $(RESULTS)/dirc_pid.lef $(VIEWS)/dirc_pid.lef
-	cp $(RESULTS)/6_final.v $(VIEWS)/dirc_pid.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/dirc_pid.spef
-	cp $(ROOT)/constraints/dirc_pid.sdc $(VIEWS)/dirc_pid.sdc
+# Hand-off views of the signed-off database (SIGNOFF_VARIANT) in $(VIEWS):
+# GDS, abstract, netlist, Liberty and SPEF at each corner, the SDC of each
+# mode and the power reports, then the cross-check of the views.
+VIEWS_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/dirc_pid/$(SIGNOFF_VARIANT)
+views: $(if $(filter eco,$(SIGNOFF_VARIANT)),eco,final)
+	cd $(ROOT) && python3 scripts/views/build_views.py --variant $(SIGNOFF_VARIANT) \
+		--results $(VIEWS_RESULTS) --views $(VIEWS) --work $(VIEWS_WORK) --cores $(NUM_CORES)
+	cd $(ROOT) && python3 scripts/check_views.py --views $(VIEWS) --results $(VIEWS_RESULTS) \
+		--work $(VIEWS_WORK)/check
+
+# Damaged copies of the built views, each of which the cross-check must fail
+.PHONY: views-faults
+views-faults:
+	cd $(ROOT) && python3 tests/faults/views_faults.py --views $(VIEWS) --results $(VIEWS_RESULTS) \
+		--work $(VIEWS_WORK)/faults
 
 # the whole flow, the sign-off command and the project's own checks on the
 # flow's routed database; SIGNOFF_VARIANT=eco runs the timing ECO first and
 # signs off its database instead (run 008 left it worse in setup, see
 # runs/008-eco.rst)
-SIGNOFF_VARIANT ?= base
 signoff: $(if $(filter eco,$(SIGNOFF_VARIANT)),eco,final)
 	signoff run signoff/dirc_pid.toml -D variant=$(SIGNOFF_VARIANT) -j $(NUM_CORES); verdict=$$?; \
 	VARIANT=$(SIGNOFF_VARIANT) NUM_CORES=$(NUM_CORES) scripts/own_checks.sh; own=$$?; \
@@ -96,4 +100,4 @@ ci:
 	NUM_CORES=$(NUM_CORES) BENCH_JOBS=$(BENCH_JOBS) scripts/ci.sh
 
 clean:
-	rm -rf $(WORK_HOME) $(VIEWS)
+	rm -rf $(WORK_HOME) $(VIEWS) $(VIEWS_WORK)
