@@ -1,90 +1,404 @@
-Integration notes
-=================
+DIRC PID engine integration
+===========================
 
-``dirc_pid`` is a hard block with its own clock trees, power grid and scan
-chains. The chip places four copies, one per bar-box group. This page gives
-what you need to place, connect and time a copy. The ports and registers are in
-the interface description.
+``dirc_pid`` is a hard block for IHP SG13G2 with its clock trees, power grid
+and scan chains inside. It is one flat level. Its core runs at 120 MHz on
+``core_clk`` and its register port at 30 MHz on ``cfg_clk``. The chip places
+four copies, one per bar-box group, and you connect, clock, reset and test each
+copy separately. The ports and registers are specified in the interface
+description (DIRC PID engine interface), and the design itself in the
+specification (DIRC PID engine).
 
-Views
------
+The block is not signed off yet. Its open items, and the checks that are left
+to the chip, are listed at the end of this page. Figures measured on a layout
+name their run, as listed in the run table (Runs).
 
-``make views`` writes the hand-off views under ``build/views``.
+Outline and placement
+---------------------
 
-==================  =======================================================================================
-file                content
-==================  =======================================================================================
-``dirc_pid.gds``    layout, with the SRAM and standard-cell layouts merged
-``dirc_pid.lef``    abstract with pins and obstructions
-``dirc_pid_*.lib``  timing views (slow and fast), each written in a session with only its own corner loaded
-``dirc_pid.v``      final netlist, with scan chains
-``dirc_pid.spef``   parasitics of the final layout
-``dirc_pid.sdc``    the block's constraints (modes ``func`` and ``shift``)
-==================  =======================================================================================
+The block is a rectangle of 2,648.64 by 1,664.46 um (4.409 mm2, run 007), with
+its long side west to east. Its cells and SRAMs stay at least 10.08 um inside
+the outline, and its pins lie on the outline itself. That margin serves as the
+block's halo, so your cells and wires can come up to the outline. Leave room
+outside the west, east and south edges to fan out the buses. The north edge
+has no pins.
 
-Pins and placement
-------------------
+==============  ===================================================  ==========================================
+layer           use inside the block                                 use over the block
+==============  ===================================================  ==========================================
+Metal1          standard-cell rails                                  not available to you
+Metal2, Metal3  signal routing and the pins                          not available to you
+Metal4, Metal5  signal routing, and Metal5 supply stripes on SRAMs   not available to you
+TopMetal1       supply stripes, which are the supply pins            reached by vias from your TopMetal2 straps
+TopMetal2       left empty                                           your supply straps and wiring
+==============  ===================================================  ==========================================
 
-The hit and track buses and ``core_clk`` enter on the west edge, with
-``core_clk`` at its middle. The PID word leaves on the east edge. The register
-port, ``cfg_clk``, ``cfg_rst_n`` and the test ports are on the south edge.
-Place the block so that the hit and track sources lie to its west and the
-trigger logic to its east. Signal pins are on Metal2 to Metal4, and no signal
-of the block uses TopMetal2.
+Inside the block the eight SRAMs stand in two columns, with hard halos of one
+row (3.78 um) and soft keep-outs of 18.9 um at their pin edges. None of these
+reaches the outline.
+
+Orientation
+~~~~~~~~~~~
+
+Place copies in R0, MX, MY or R180 only. In these four the pins on Metal2 and
+Metal3 and the supply stripes on TopMetal1 keep their layers' preferred
+directions, which a rotated copy would lose. R0 and MX keep the data flow west
+to east, with the hit and track sources to the west and the trigger logic to
+the east.
+
+=============  ======================================================================================================================
+orientation    what changes against R0
+=============  ======================================================================================================================
+MX             the south pins lie on the north edge, and the north-to-south order of the west and east pins is reversed
+MY             the hit and track buses and ``core_clk`` lie on the east edge, the PID word on the west edge, and the west-to-east order of the south pins is reversed
+R180           both of the above
+=============  ======================================================================================================================
+
+Mirroring changes no wire inside the block, so the netlist, the parasitics and
+the timing views are the same for all copies. The supply stripes run north to
+south in all four orientations, so your TopMetal2 straps always cross them.
+
+Every pin lies on the block's routing grid of 0.48 um in x (Metal2) and
+0.42 um in y (Metal3), counted from the lower-left corner of the outline, and
+the outline's width and height are whole multiples of these pitches. A
+mirrored copy therefore keeps its pins on track when the lower-left corner of
+its placed outline lies on your Metal2 and Metal3 tracks.
+
+Pins
+----
+
+Each pin is a rectangle on the outline, 1.0 um deep and 0.2 um wide. The west
+and east pins are on Metal3 and the south pins on Metal2. Pins stand eight
+tracks apart, which is 3.36 um on Metal3 and 3.84 um on Metal2, and the bits
+of a bus follow in index order. The tables give the place of each pin along
+its edge as the flow's pin placement sets it. These offsets do not change with
+the outline, and the LEF view gives the coordinates.
+
+The west edge holds 180 pins, the east edge 65 and the south edge 119.
+
+West edge
+~~~~~~~~~
+
+``core_clk`` is at the middle of the edge. Offsets are counted from it,
+positive to the north. Note that the track bus is split. Its bits 0 to 37 lie
+at the north end, above ``trk_valid``, and bits 38 to 127 below the clock.
+
+====================  ==================================  =======
+offset (um)           pins, south to north                layer
+====================  ==================================  =======
+-302.40 to -3.36      ``trk_data[38]`` to ``[127]``       Metal3
+0                     ``core_clk``                        Metal3
++3.36                 ``hit_valid``                       Metal3
++6.72 to +164.64      ``hit_data[0]`` to ``[47]``         Metal3
++168.00               ``core_rst_n``                      Metal3
++171.36               ``trk_valid``                       Metal3
++174.72 to +299.04    ``trk_data[0]`` to ``[37]``         Metal3
+====================  ==================================  =======
+
+East edge
+~~~~~~~~~
+
+The PID word is centred on the middle of the edge, at the height of
+``core_clk``. Offsets are counted from the middle, positive to the north.
+
+====================  ==================================  =======
+offset (um)           pins, south to north                layer
+====================  ==================================  =======
+-107.52               ``pid_valid``                       Metal3
+-104.16 to +107.52    ``pid_data[0]`` to ``[63]``         Metal3
+====================  ==================================  =======
+
+South edge
+~~~~~~~~~~
+
+The south pins form one row, centred under the central column between the
+table SRAMs and the histogram SRAMs, where the register-port logic is placed.
+Offsets are counted from ``reg_req``, positive to the east.
+
+====================  ==================================  =======
+offset (um)           pins, west to east                  layer
+====================  ==================================  =======
+0                     ``reg_req``                         Metal2
+3.84                  ``reg_we``                          Metal2
+7.68 to 65.28         ``reg_addr[0]`` to ``[15]``         Metal2
+69.12 to 188.16       ``reg_wdata[0]`` to ``[31]``        Metal2
+192.00                ``cfg_rst_n``                       Metal2
+195.84                ``cfg_clk``                         Metal2
+199.68                ``reg_ack``                         Metal2
+203.52 to 322.56      ``reg_rdata[0]`` to ``[31]``        Metal2
+326.40                ``scan_en``                         Metal2
+330.24                ``test_mode``                       Metal2
+334.08 to 391.68      ``scan_in[0]`` to ``[15]``          Metal2
+395.52 to 453.12      ``scan_out[0]`` to ``[15]``         Metal2
+====================  ==================================  =======
 
 Power
 -----
 
-The block's supply pins are its TopMetal1 stripes (``VDD`` and ``VSS``), which
-run north to south across the whole core. Cross them with TopMetal2 straps of
-the chip grid, east to west, at a pitch of 100 um, and connect every crossing.
-The static IR drop inside the block is at most 3% of the supply from those
-crossings to any cell or SRAM pin. The chip's own drop from the bumps to the
-straps adds to it, so the chip grid must hold its part of the supply budget
-with this 3% set aside.
+The block's supply pins are its TopMetal1 stripes, ``VDD`` and ``VSS``, which
+run north to south over the whole core. They are 2.2 um wide, and each net
+repeats every 75.6 um, with the two nets alternating 37.8 um apart. Inside the
+block, Metal1 rails feed the cells and Metal5 stripes (2.0 um wide, every
+20 um) feed the SRAMs' supply pins.
 
-Clocks and resets
------------------
+Feed each copy from TopMetal2 straps of the chip grid that run west to east
+across it, one strap per net at a pitch of 100 um, with the ``VSS`` straps
+halfway between the ``VDD`` straps. Connect each crossing of a strap with a
+stripe of the same net.
 
-============  =========  ==============================================================
-clock         period     notes
-============  =========  ==============================================================
-``core_clk``  8.333 ns   three times the 40 MHz bunch clock, from the chip's clock tree
-``cfg_clk``   33.333 ns  register-port clock, asynchronous to ``core_clk``
-============  =========  ==============================================================
+The static IR drop inside the block must stay within 3% of the supply on each
+rail, counted from the strap crossings to the cell and SRAM pins. Run 007
+measured 0.94% at full-load power, fed at the 560 crossings of each net, with
+the ``VDD`` straps from 50 um above the core's south edge. The analysis takes
+each crossing as an ideal source. The chip's drop from its bumps to the
+crossings therefore comes on top of the block's, and your grid must keep it
+within the chip's share of the supply budget.
 
-Each clock has one tree inside the block. The block's timing views include the
-insertion delay, so balance the chip tree to the block's clock pins with the
-latency that the views give. Both resets are asserted asynchronously and must
-stay low for at least 400 ns. They are synchronized inside the block.
+The power of one copy in run 007, from sign-off's power check on the bench's
+workloads, is as follows.
 
-Timing budgets
---------------
+========================================  ==============  ===========================
+workload                                  standard cells  whole block
+========================================  ==============  ===========================
+full load, one hit per cycle              66.95 mW        128.48 mW
+idle, configured with no traffic          9.80 mW         given by the power report
+25% hit occupancy, one hit in 4 cycles    25.71 mW        given by the power report
+========================================  ==============  ===========================
 
-The port budgets count from the mean clock arrival at the block's port
-registers. Every input has its own register next to its pin, and every output
-leaves a register with no logic after it.
+The SRAMs take 61.53 mW at full load and the clock trees 19.75 mW (run 007).
 
-===================  ========  ============================
-ports                budget    outside delay allowed
-===================  ========  ============================
-``hit_*``            core_clk  3.3 ns input delay
-``trk_*``            core_clk  4.2 ns input delay
-``pid_*``            core_clk  3.75 ns output delay
-``reg_*``            cfg_clk   15 ns input and output delay
-every port in shift  25 MHz    10 ns input and output delay
-===================  ========  ============================
+Clocks
+------
 
-Every input is characterized with an ``sg13g2_buf_4`` driver and every output
-with a 20 fF load.
+============  ============  ===================  =================  ==============================================================
+clock         pin           functional period    scan shift period  domain
+============  ============  ===================  =================  ==============================================================
+``core_clk``  west, middle  8.333 ns (120 MHz)   40 ns (25 MHz)     hits, tracks, lanes, banks, PID word, configuration registers
+``cfg_clk``   south         33.333 ns (30 MHz)   40 ns (25 MHz)     register-port pins and holding registers
+============  ============  ===================  =================  ==============================================================
 
-Test
+The two clocks are asynchronous to each other, so you can drive ``cfg_clk``
+from any source. Each clock has one tree inside the block, with clock gates
+(``sg13g2_slgcp_1``) whose test enable is ``scan_en``. The block's timing views
+carry each tree's insertion delay. Balance your tree so that it reaches the
+block's clock pin earlier than your registers by that delay at each corner,
+because the port budgets count from the mean clock arrival at the block's
+registers.
+
+Insertion delay of run 007
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock trees are being rebuilt. The figures below belong to the trees of
+run 007 and stand here only until the views of the rebuilt trees are written.
+Take the figures for your tree from the timing views.
+
+============  =======  ==============  ==============  =======  ====================================================================================
+clock         corner   mean (ns)       range (ns)      run      measured by
+============  =======  ==============  ==============  =======  ====================================================================================
+``core_clk``  slow     4.963           4.068 to 5.725  run 007  the project's clock check, late arrival at the register and SRAM clock pins on the flow's parasitics
+``core_clk``  slow     4.887           --              run 007  sign-off's port-skew check, mean of the 9,863 register clock pins on sign-off's extraction
+``core_clk``  typical  given by views  --              --       --
+``core_clk``  fast     given by views  --              --       --
+``cfg_clk``   all      given by views  --              --       --
+============  =======  ==============  ==============  =======  ====================================================================================
+
+The spread of 1.657 ns in run 007 lies inside the block and does not concern
+your tree. Of the port registers, the track input registers were clocked
+latest, up to 0.567 ns after the mean and over the limit of 0.5 ns (run 007,
+see the open items below).
+
+Port timing
+-----------
+
+The block was closed against the budgets below, in the modes ``func`` and
+``shift``. Each budget is the delay outside the block, counted from the
+``core_clk`` or ``cfg_clk`` edge at the block register whose clock arrives
+nearest the mean, at each corner. Keep your paths within these budgets so that
+both sides meet. Every minimum delay is 0. Your inputs must therefore hold
+until that clock edge, and the block's outputs change only after it.
+
+=======================================================================  ========  ==========  ===========
+ports                                                                    clock     input (ns)  output (ns)
+=======================================================================  ========  ==========  ===========
+``hit_valid``, ``hit_data``                                              core_clk  3.3         --
+``trk_valid``, ``trk_data``                                              core_clk  4.2         --
+``pid_valid``, ``pid_data``                                              core_clk  --          3.75
+``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``[14]``   core_clk  3.3         --
+``scan_out[0]`` to ``[14]``                                              core_clk  --          3.75
+``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``                     cfg_clk   15.0        --
+``reg_ack``, ``reg_rdata``                                               cfg_clk   --          15.0
+``cfg_rst_n``, ``scan_in[15]``                                           cfg_clk   3.3         --
+``scan_out[15]``                                                         cfg_clk   --          3.75
+=======================================================================  ========  ==========  ===========
+
+The table is the mode ``func``, in which ``scan_en`` and ``test_mode`` are held
+at 0. In the mode ``shift`` both clocks run at 40 ns, ``scan_en`` and
+``test_mode`` are held at 1, and every port has 10.0 ns of input or output
+delay against the clock of its row.
+
+==========================  ==================================================
+assumption                  value, both modes
+==========================  ==================================================
+driver of every input       ``sg13g2_buf_4`` (pin X)
+load on every output        20 fF
+``core_clk`` uncertainty    0.25 ns setup, 0.05 ns hold
+``cfg_clk`` uncertainty     1.0 ns setup, 0.05 ns hold
+on-chip variation           cell and net delays 0.95 early, 1.05 late
+==========================  ==================================================
+
+The timing views are written from constraints without the driver, so your
+timing reads each port with its real slew and load. Still drive each input at
+least as strongly as an ``sg13g2_buf_4`` and load each output with at most
+20 fF, because the block's slew and capacitance checks were made with these
+assumptions. Each port has a buffer at its pin (run 007).
+
+Paths between the two clocks inside the block are bounded to 8.333 ns in
+``func`` and 40 ns in ``shift`` and are not checked for hold, because they pass
+synchronizers. You need no constraint between the clocks beyond declaring
+them asynchronous.
+
+In ``func`` the resets can change at any time, since their synchronizers take
+them. In ``shift``, ``test_mode`` carries them straight to the registers, so
+drive them within the budget of that mode.
+
+Resets
+------
+
+``core_rst_n`` and ``cfg_rst_n`` are active low. Each is asserted
+asynchronously and released through a two-stage synchronizer in its clock
+domain. Hold each low for at least 400 ns, which is 48 ``core_clk`` and 12
+``cfg_clk`` cycles and covers the synchronizers of both domains and the
+register-port handshake (specification, section Resets). Keep both clocks
+running while a reset is low, because part of the core resets synchronously
+and each domain learns of the other's reset through a synchronizer.
+
+==============  ============  ======================================================================================
+reset           domain        released
+==============  ============  ======================================================================================
+``core_rst_n``  ``core_clk``  after the second ``core_clk`` edge, and the synchronously reset part two edges later
+``cfg_rst_n``   ``cfg_clk``   after the second ``cfg_clk`` edge
+==============  ============  ======================================================================================
+
+Both resets take effect at once when they fall, except for the synchronously
+reset part of the core, which is reset within four ``core_clk`` edges after
+``core_rst_n`` falls. That part takes a retimed copy of the synchronized core
+reset. It holds every register that drives a table SRAM pin, the configuration
+write path, and the configuration port's request synchronizers and request edge
+detector. The start of an access therefore changes only at ``core_clk`` edges,
+and a reset edge cannot cut into the start of a table write. The request
+synchronizers and the edge detector were moved onto the retimed reset after run
+007, so run 007's layout and figures do not contain that change.
+
+``core_rst_n`` alone
+  Every slot becomes free and the queues empty. The histograms read as zero,
+  and the window counts, counters, status flags and held command clear. The
+  configuration registers return to their reset values, while the tables keep
+  their contents. ``pid_valid`` stays low, and the hit and track buses are
+  sampled again from the third rising edge of ``core_clk`` after
+  ``core_rst_n`` rises. A table write that is in progress when the reset falls
+  either completes with its full address and data or does not take place. A
+  register transfer in progress is not executed. Once the core is out of
+  reset, the port acknowledges that request once, with ``reg_rdata`` zero, and
+  sets ``aborted`` in ``PORT_STATUS``. A request that arrives during the reset
+  waits, with no acknowledge, until the core is out of reset. An acknowledge
+  can still rise up to three ``cfg_clk`` edges after ``core_rst_n`` falls,
+  for a transfer that the core finished before its reset.
+
+``cfg_rst_n`` alone
+  ``reg_ack`` and ``reg_rdata`` go low at once, and the port forgets the
+  transfer in progress. The core finishes an access that it has already
+  started, so the target keeps either its old value or exactly the written
+  one. Hit processing is not disturbed. The port takes a new request from the
+  third ``cfg_clk`` edge after ``cfg_rst_n`` rises.
+
+Both resets
+  The register port behaves as for ``cfg_rst_n``, and the core state is reset
+  as for ``core_rst_n``.
+
+The register-port cases are specified in the interface description, section
+Resets and the register port. ``test_mode`` bypasses both synchronizers, so
+the tester drives the resets straight from the pins.
+
+Scan
 ----
 
-Hold ``scan_en`` and ``test_mode`` low in functional mode. In scan shift, set
-both high and run both clocks at 25 MHz. There are 16 chains: ``scan_in[i]`` to
-``scan_out[i]``, with chains 0 to 14 clocked by ``core_clk`` and chain 15 by
-``cfg_clk``. Chains are ordered by location and hold at most about 700 flops
-each. ``test_mode`` bypasses the reset synchronizers, so the tester drives the
-resets from the pins. The SRAMs' built-in self-test pins are tied inactive
-inside the block.
+Every flip-flop is a scan flop. Each copy has 16 chains, separate per clock
+domain, from ``scan_in[i]`` to ``scan_out[i]``.
+
+=============  ============  =========================================  ==================
+chains         clock         ports                                      flops (run 007)
+=============  ============  =========================================  ==================
+0 to 13        ``core_clk``  ``scan_in[0..13]``, ``scan_out[0..13]``    658 each
+14             ``core_clk``  ``scan_in[14]``, ``scan_out[14]``          651
+15             ``cfg_clk``   ``scan_in[15]``, ``scan_out[15]``          94
+=============  ============  =========================================  ==================
+
+The chains are stitched after global placement. The ``core_clk`` flops are cut
+into 15 chains of equal length, rounded up (658 in run 007), and chain 14 takes
+the rest. Another layout can give slightly different lengths, which the final
+netlist shows. Each chain snakes north and south through a vertical strip of
+the core, so both of its ends lie near the south edge. A synchronizer's first
+stage is always followed in its chain by its second stage.
+
+================  ==============  =================================================
+pin               ``func``        ``shift``
+================  ==============  =================================================
+``scan_en``       0               1, also the clock gates' test enable
+``test_mode``     0               1, bypasses the reset synchronizers
+``core_rst_n``    as required     1
+``cfg_rst_n``     as required     1
+``core_clk``      120 MHz         25 MHz
+``cfg_clk``       30 MHz          25 MHz
+================  ==============  =================================================
+
+The shift of all 16 chains was simulated on the routed netlist of run 007. The
+SRAMs are not in the chains, and their built-in self-test pins are tied
+inactive inside the block.
+
+Views
+-----
+
+``make views`` writes the hand-off views under ``build/views``, from the
+hand-off database named in the project overview, section Status. This page
+quotes no figure from them.
+
+=================  ==========  ===========================================================================================
+view               format      content
+=================  ==========  ===========================================================================================
+layout             GDS         the block, with the SRAM and standard-cell layouts merged
+abstract           LEF         outline, pins, obstructions and the TopMetal1 supply pins
+timing, slow       Liberty     corner slow_1p08V_125C, written with only this corner loaded
+timing, typical    Liberty     corner typ_1p20V_25C, written with only this corner loaded
+timing, fast       Liberty     corner fast_1p32V_m40C, written with only this corner loaded
+netlist            Verilog     final netlist, with the scan chains, clock trees and port buffers
+parasitics         SPEF        one file per corner, from sign-off's extraction
+constraints        SDC         standalone constraints of the modes ``func`` and ``shift``, one file each
+power              report      full load, idle and 25% hit occupancy, one report each
+=================  ==========  ===========================================================================================
+
+The timing views are written from constraints without ``set_driving_cell``,
+so that no driver's delay is counted into their arcs. Each is written in a
+separate session, because a session with several corners loaded gives the
+fast view the slow corner's clock-to-output delays.
+
+Open items and checks left to the chip
+--------------------------------------
+
+These items were not met or not checked at the block's level. The open timing
+figures are those of run 007 and are kept in the sign-off pending list.
+
+==============================  =======  =============================================================================================
+item                            run      state
+==============================  =======  =============================================================================================
+setup                           run 007  -0.175 ns in ``func`` at the slow corner on 5 endpoints, the queues' entry-counter clock-gate enables
+hold                            run 007  -0.134 ns at the slow corner (19 endpoints, scan-data inputs), -0.111 ns at the typical and -0.092 ns at the fast corner (table 3's SRAM enable)
+clock-pin slew                  run 007  277 ps against 150 ps at the typical corner, 129 of 9,957 pins
+port skew                       run 007  track input registers 0.567 ns after the mean against 0.5 ns, 114 of 253 port registers
+retimed reset of the port       --       not yet through the flow
+SRAM contents                   run 007  the kit's black boxes in LVS and extraction, so their insides were not checked
+DRC                             run 007  the kit's main rules only, with the extra rules left out
+density and metal fill          run 007  not checked and not inserted, so both are left to the chip. The block holds plain filler cells only, because the kit's decap cells break rule M1.b next to routed wires.
+IR drop                         run 007  static drop only, with the straps placed as in section Power. Other strap positions at the same pitch were not analyzed.
+scan capture                    --       not a timed mode. Only shift is constrained and simulated.
+SRAM self-test                  --       not available, because the self-test pins are tied inactive
+==============================  =======  =============================================================================================
