@@ -255,3 +255,177 @@ proc split_clock_fanout {limit} {
   }
   puts "clock_buffers: $copies buffer copies for the fanout limit"
 }
+
+# Registers next to the ports that match the patterns, through buffers only
+proc port_registers {ports} {
+  set block [ord::get_db_block]
+  set port_registers {}
+  foreach bterm [$block getBTerms] {
+    set matched 0
+    foreach pattern $ports {
+      if {[string match $pattern [$bterm getName]]} {
+        set matched 1
+      }
+    }
+    if {!$matched || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set nets [list [$bterm getNet]]
+    set seen {}
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach term [$net getITerms] {
+        set inst [$term getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match "sg13g2_sdf*" $master] || [string match "sg13g2_df*" $master]} {
+          dict set port_registers [$inst getName] 1
+        } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+          set other [expr {[$term isInputSignal] ? [$inst findITerm X] : [$inst findITerm A]}]
+          if {$other ne "NULL" && [$other getNet] ne "NULL" && [$other getNet] ne $net} {
+            lappend nets [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  return $port_registers
+}
+
+# Delay the port registers without a gate to the mean arrival of the gated
+# registers. With one tree for the gates and the ungated registers, the tree
+# builder balances the ungated registers to the gates' clock pins, and they
+# arrive early by the depth of a gated subtree (about 0.5 ns at the slow
+# corner, which the port-skew limit of 0.5 ns cannot take). Each group of
+# ungated registers on one tree net that holds a port register gets a chain
+# of delay cells, and a buffer of its own where the net also drives gates or
+# buffers. Other ungated registers stay early, since a cell ahead of each
+# group would switch at idle.
+proc delay_ungated_registers {min_ns ports coarse_master fine_master leaf_master} {
+  set block [ord::get_db_block]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+
+  set port_registers [port_registers $ports]
+
+  # find the ungated register groups and the gated registers' mean
+  set groups {}
+  set gated {}
+  set nets [list [list [[$block findBTerm core_clk] getNet] 0]]
+  while {[llength $nets]} {
+    set nets [lassign $nets entry]
+    lassign $entry net below
+    set flops {}
+    set others 0
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match "*lgcp*" $master]} {
+        lappend nets [list [[$inst findITerm GCLK] getNet] 1]
+        incr others
+      } elseif {[regexp {^(clkbuf|delaybuf)_} [$inst getName]]} {
+        lappend nets [list [[$inst findITerm X] getNet] $below]
+        incr others
+      } elseif {[string match "sg13g2_sdf*" $master] || [string match "sg13g2_df*" $master]} {
+        if {$below} {
+          lappend gated [get_pins [$inst getName]/CLK]
+        } else {
+          lappend flops $term
+        }
+      } else {
+        incr others
+      }
+    }
+    set port 0
+    foreach term $flops {
+      if {[dict exists $port_registers [[$term getInst] getName]]} {
+        set port 1
+      }
+    }
+    if {$port} {
+      lappend groups [list $net $flops $others]
+    }
+  }
+  set target 0.0
+  foreach pin $gated {
+    set target [expr {$target + [get_property $pin arrival_max_rise]}]
+  }
+  set target [expr {$target / [llength $gated]}]
+
+  # slow-corner delays of the chain cells at a small load
+  set coarse_ns 0.27
+  set fine_ns 0.09
+
+  set index 0
+  set cells 0
+  foreach group $groups {
+    lassign $group net flops others
+    set arrival 0.0
+    foreach term $flops {
+      set arrival [expr {$arrival + [get_property [get_pins [[$term getInst] getName]/CLK] arrival_max_rise]}]
+    }
+    set early [expr {$target - $arrival / [llength $flops]}]
+    if {$early < $min_ns} {
+      continue
+    }
+    set coarse [expr {int(floor($early / $coarse_ns))}]
+    set fine [expr {int(round(($early - $coarse * $coarse_ns) / $fine_ns))}]
+    set sx 0
+    set sy 0
+    foreach term $flops {
+      lassign [$term getAvgXY] found x y
+      incr sx $x
+      incr sy $y
+    }
+    set x [expr {$sx / [llength $flops]}]
+    set y [expr {$sy / [llength $flops]}]
+
+    # cut the registers off, or the buffer that drives only them
+    set driver [[$net getFirstOutput] getInst]
+    if {$others == 0 && [regexp {^clkbuf_} [$driver getName]]} {
+      set input [$driver findITerm A]
+      set from [$input getNet]
+      $input disconnect
+      set last $input
+    } else {
+      set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_master] "ungated_clkbuf_$index"]
+      set leaf_net [odb::dbNet_create $block "ungated_clkbuf_${index}_net"]
+      $leaf_net setSigType CLOCK
+      [$leaf findITerm X] connect $leaf_net
+      $leaf setLocation $x $y
+      $leaf setPlacementStatus PLACED
+      foreach term $flops {
+        $term disconnect
+        $term connect $leaf_net
+      }
+      set from $net
+      set last [$leaf findITerm A]
+      incr cells
+    }
+
+    # chain the delay cells from the tree net to the registers' driver
+    set masters [concat [lrepeat $coarse $coarse_master] [lrepeat $fine $fine_master]]
+    foreach master $masters {
+      set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] "ungated_delay_$index"]
+      set cell_net [odb::dbNet_create $block "ungated_delay_${index}_net"]
+      $cell_net setSigType CLOCK
+      [$cell findITerm A] connect $from
+      [$cell findITerm X] connect $cell_net
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      set from $cell_net
+      incr index
+      incr cells
+    }
+    $last connect $from
+    incr index
+  }
+  puts [format "clock_buffers: %d groups of ungated port registers delayed towards %.3f ns with %d cells" \
+    [llength $groups] $target $cells]
+}

@@ -84,15 +84,20 @@ export CAP_MARGIN = 25
 # clock tree
 # Keep every tree net within the Liberty fanout limit of 8 (clusters of 8
 # within 60 um). The trunk takes sg13g2_buf_16 every 250 um and the levels
-# below it sg13g2_buf_8, which gave 3.1 ns of insertion and 150 ps of slew
+# below it sg13g2_buf_8, which gave 2.5 ns of insertion and 150 ps of slew
 # at the slow corner, against 5.1 ns and 320 ps for sg13g2_buf_4 every
-# 100 um. The post-tree hook sizes the leaf buffers down to what their slew
-# needs and taps the SRAM clock pins, which the pre-tree hook takes off.
+# 100 um. The gates and the ungated registers share one tree
+# (-no_insertion_delay): two trees, balanced by delay buffers ahead of the
+# gates, drew 8.1 mW above the gates against 5.3 mW, and that power runs at
+# idle. The post-tree hook sizes the leaf buffers down to what their slew
+# needs, delays the ungated port registers to the gated registers' mean, and
+# taps the SRAM clock pins, which the pre-tree hook takes off.
 # CTS_ARGS replaces the flow's own arguments, so all are given here.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 250 -buf_list sg13g2_buf_4 \
-  -root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_16 -dont_use_dummy_load
+  -root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_16 -no_insertion_delay \
+  -dont_use_dummy_load
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_setup.tcl
 # Repair after the tree in the hook, once the SDC has been read again, so that
 # the port budgets count from the built tree.

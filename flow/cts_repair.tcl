@@ -48,15 +48,17 @@ proc move_gates_to_tree_roots { limit_um } {
 move_gates_to_tree_roots 50
 
 # Split clock nets over the fanout limit, size each leaf buffer to what its
-# slew needs, then tap the SRAM clock pins 0.5 ns ahead of the registers
-# (flow/clock_buffers.tcl). A limit of 0.15 ns at the slow corner is about
-# 0.10 ns at the typical one, which leaves room for the routed wires against
-# the 0.15 ns limit there.
+# slew needs, delay the ungated port registers, then tap the SRAM clock pins
+# 0.9 ns ahead of the registers (flow/clock_buffers.tcl). A limit of 0.15 ns
+# at the slow corner is about 0.10 ns at the typical one, which leaves room
+# for the routed wires against the 0.15 ns limit there. At 0.9 ns the SRAM
+# inputs (0.98 ns of data hold at the slow corner) need few delay cells.
 source [file join [file dirname [info script]] clock_buffers.tcl]
 split_clock_fanout 8
 detailed_placement
 trim_clock_buffers 0.15 {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-attach_sram_clocks 0.5 400 sg13g2_buf_8
+delay_ungated_registers 0.1 {hit_* trk_* pid_*} sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_4
+attach_sram_clocks 0.9 500 sg13g2_buf_8
 detailed_placement
 
 estimate_parasitics -placement
