@@ -51,4 +51,50 @@ S5  a core-only reset during a request leaves a four-phase host     serious   th
     waiting for an acknowledge that never comes                               is out of reset, with ``aborted`` set
 S6  parallel unit vectors give a dot product of 8192, which         moderate  saturate to 8191 after the truncation              ``bins``
     wraps to -8192 in 14 bits
+S7  core_rst_n falls in the setup window of the edge that starts a  moderate  the request synchronizers and the edge detector    ``resets``; the hazard
+    table write: the edge detector's asynchronous reset changes               take the retimed reset, applied after the second   itself is a timing effect
+    ``start`` between edges, and the holding registers and the                synchronizer stage, so ``start`` changes only at   that RTL simulation cannot
+    access step can disagree                                                  clock edges                                        show
 ==  ==============================================================  ========  =================================================  ===========================
+
+S7 was left as a residual weakness of S2 and is fixed after the RTL freeze,
+with this finding as the reason.
+
+Clock tree, after the first routed run
+--------------------------------------
+
+The first routed run (run 007) built ``core_clk`` from ``sg13g2_buf_4`` every
+100 um: 4.96 ns of insertion, 1.66 ns of skew and 277 ps of clock-pin slew.
+The revised tree plan (R11 to R13) and then the tree that was built (R14 to
+R17) were reviewed against the budgets with the kit's Liberty and LEF
+figures.
+
+===  ==============================================================  ========  ==================================================  ============================
+id   failing case                                                    severity  fix                                                 covered by
+===  ==============================================================  ========  ==================================================  ============================
+R11  SRAM clock pins on the register tree at 0.3 ns of skew need     serious   the SRAM clock pins are tapped from the ungated     run 010: SRAM clock leads,
+     two delay cells a pin for input hold (about 2,200 cells)                  tree ahead of the registers                         hold at the SRAM pins at
+                                                                                                                                   three corners, hold cells
+R12  one ``sg13g2_slgcp_1`` cannot drive a wide gated group, and     serious   no balancing delay ahead of the gates: one tree     run 010: buffers above and
+     balancing delay above the gates switches at idle                          for the gates and the ungated registers, leaves     below the gates, clock-pin
+                                                                               sized to their slew                                 slew, idle power ratio
+R13  an H-tree's second-level arms cross the inner macro of each     moderate  not taken: the tree builder's H-tree, whose arms    run 010: clock-tree picture,
+     pair, where Metal2 to Metal4 are blocked                                  cross the macros on Metal5                          insertion and skew
+R14  the built tree (two trees, 180 ``sg13g2_buf_8`` delay buffers   serious   one tree for the gates and the ungated registers    run 010: idle power ratio
+     ahead of the gates) draws 8.1 mW above the gates against 6.4,             (``-no_insertion_delay``), 5.3 mW above the gates
+     and the idle ratio becomes about 16.8%                                    on the placed database
+R15  at a lead of 0.16 to 0.64 ns the SRAM data inputs (0.98 ns of   serious   the SRAM clock pins are tapped 0.9 ns ahead of the  run 010: hold at the SRAM
+     hold at the slow corner) still need a delay cell each, and                registers' mean                                     pins, hold cells, setup at
+     tables 2 and 3 two                                                                                                            the read-data registers
+R16  a gate is clocked ahead of its registers by its subtree, about  serious   open: no change; a single ``buf_8`` under the small run 010: setup at the gate
+     0.57 ns at the slow corner, and the queue entry-counter gate              entry-counter gates would win 0.17 to 0.27 ns       enables
+     enables missed by 0.67 ns before repair
+R17  register arrivals 0.66 ns early and 0.40 ns late around the     moderate  the ungated port registers get delay cells to the   run 010: port skew at three
+     mean against the 0.5 ns port budget                                       gated registers' mean                               corners
+===  ==============================================================  ========  ==================================================  ============================
+
+R14's own estimate (from run 007's 9.80 mW idle and 66.95 mW full load)
+assumes that the tree above the gates is the only change; the measured idle
+ratio of run 010 settles it. With one tree the ungated registers that are not
+next to a port stay about 0.5 ns ahead of the gated ones, which the timing
+repair covers with hold cells where needed.

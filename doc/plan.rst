@@ -434,19 +434,50 @@ the chip's TopMetal2 straps cross the TopMetal1 stripes.
 Clock trees, routing and timing closure
 ---------------------------------------
 
-Each clock gets its own tree, built for the Liberty fanout limit of 8
-(clusters of at most 8 sinks within 60 um, buffers every 100 um on the
-trunk). The clock gates are the sinks of the ungated tree, and each gate's
-registers form a tree of their own below it. The trees are built of
-``sg13g2_buf_4``, delay buffers included, with no dummy loads: the ungated
-part of the ``core_clk`` tree runs at idle, and built of ``sg13g2_buf_16``,
-as the tree builder picks unaided, it takes about 16 mW there. A leaf
-buffer whose clock pins see more than 0.12 ns of slew at the slow corner
-(about 0.08 ns at the typical one, against the 0.15 ns limit) is then sized
-to ``sg13g2_buf_8``. After the tree is built, the constraints are read again,
-so that the port budgets count from the mean clock arrival at the
-registers, and timing is repaired at the slow and fast corners with a hold
-margin of 0.05 ns.
+Each clock gets one tree, built by the tree builder for the Liberty fanout
+limit of 8: clusters of at most 8 sinks within 60 um, ``sg13g2_buf_4`` at
+the leaves, ``sg13g2_buf_8`` at the levels above them and ``sg13g2_buf_16``
+every 250 um on the trunk. The clock gates and the ungated registers of
+``core_clk`` are the sinks of one tree, and each gate's registers form a
+subtree of their own below it. The tree builder would otherwise build the
+gates and the ungated registers as two trees and balance them with some 180
+delay buffers ahead of the gates, all of which switch at idle; on the placed
+database that tree drew 8.1 mW above the gates against 5.3 mW for one tree
+(OpenSTA, typical corner, run 009). The registers behind a gate then arrive
+later than the gate by the depth of its subtree, about 0.5 ns at the slow
+corner, and the ungated registers with them. That is accepted for ungated
+registers inside the block, whose paths the timing repair covers, but not
+for the ungated registers next to the hit, track and PID ports, because the
+port budgets count from the registers' mean. Each group of those gets a short
+chain of delay cells to the gated registers' mean.
+
+After the tree is built (``flow/clock_buffers.tcl``):
+
+- every clock net with more than 8 loads is split among copies of its
+  driving buffer;
+- every leaf buffer below a gate takes the smallest of ``sg13g2_buf_4``,
+  ``buf_8`` and ``buf_16`` that keeps the slew at its loads within 0.15 ns at
+  the slow corner (about 0.10 ns at the typical one, against the 0.15 ns
+  limit), since the tree builder gives the leaves of a gated subtree its level
+  buffer;
+- the SRAM clock pins, which are taken off the clock before the tree is
+  built, are each tapped through an ``sg13g2_buf_8`` from the ungated tree
+  buffer whose arrival puts them nearest 0.9 ns ahead of the registers' mean.
+  The SRAMs' data inputs need 0.98 ns of hold at the slow corner, so an SRAM on
+  the register tree needs about two delay cells a pin, and the read path
+  (6.5 ns from clock to data out) gains the lead.
+
+The constraints are then read again, so that the port budgets count from the
+mean clock arrival at the registers, and timing is repaired at the slow,
+typical and fast corners with a hold margin of 0.05 ns.
+
+This differs from a designed trunk with spines along the central column and
+the channels. The tree builder's H-tree reached 2.5 ns of insertion at the
+slow corner on the placed database, with 0.15 ns of slew (run 009), and a
+trunk of our own would have had to reproduce its balancing. Its arms do
+cross the macros, where the router can use Metal5 only. A gated subtree of the same
+depth under every gate was tried as well: without the tree builder's
+balancing inside the subtrees, the registers spread over 2 ns (run 009).
 
 A clock gate drives a single root buffer. Where that buffer ends up more than
 50 um from its gate, the gate is moved beside it before the repair, because
