@@ -14,7 +14,6 @@ proc point {x y} {
 }
 
 # walk the tree from the clock port, level by level
-set colours {#d62728 #ff7f0e #bcbd22 #2ca02c #17becf #1f77b4 #9467bd #8c564b #e377c2 #7f7f7f}
 set lines {}
 set marks {}
 set level 0
@@ -62,7 +61,7 @@ while {[llength $nets]} {
   incr level
 }
 
-# macros, tree lines by level, gates and SRAM pins
+# macros, tree wires as straight lines, gates and SRAM pins
 set out [open $::env(SVG) w]
 puts $out "<svg xmlns=\"http://www.w3.org/2000/svg\" width=\"[expr {int($width)}]\" height=\"$height\">"
 puts $out "<rect width=\"100%\" height=\"100%\" fill=\"#ffffff\"/>"
@@ -76,9 +75,8 @@ foreach inst [$block getInsts] {
 }
 foreach line $lines {
   lassign $line x1 y1 x2 y2 depth
-  set colour [lindex $colours [expr {min(9, $depth * 10 / $level)}]]
-  puts $out [format "<line x1=\"%.1f\" y1=\"%.1f\" x2=\"%.1f\" y2=\"%.1f\" stroke=\"%s\" stroke-width=\"%.1f\"/>" \
-    $x1 $y1 $x2 $y2 $colour [expr {$depth < $level / 3 ? 2.0 : 1.0}]]
+  puts $out [format "<line x1=\"%.1f\" y1=\"%.1f\" x2=\"%.1f\" y2=\"%.1f\" style=\"stroke:#303030;stroke-width:%.1f\"/>" \
+    $x1 $y1 $x2 $y2 [expr {$depth < $level / 3 ? 2.0 : 1.0}]]
 }
 foreach mark $marks {
   lassign $mark x y kind

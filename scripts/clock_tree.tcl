@@ -100,15 +100,24 @@ foreach clock {core_clk cfg_clk} {
     continue
   }
 
+  # Registers give the insertion and skew; SRAM clock pins are tapped ahead
+  # of them on purpose and are reported by their lead.
   set arrivals {}
-  foreach pin $sinks {
+  foreach pin [lrange $sinks 0 [expr {$flops - 1}]] {
     lappend arrivals [get_property $pin arrival_max_rise]
   }
   set arrivals [lsort -real $arrivals]
   set earliest [lindex $arrivals 0]
   set latest [lindex $arrivals end]
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  puts [format "clock_tree: %s insertion min %.3f mean %.3f max %.3f ns" $clock $earliest $mean $latest]
+  set low [lindex $arrivals [expr {int(0.05 * [llength $arrivals])}]]
+  set high [lindex $arrivals [expr {int(0.95 * [llength $arrivals])}]]
+  puts [format "clock_tree: %s register insertion min %.3f mean %.3f max %.3f ns, 5%% to 95%% %.3f to %.3f ns" \
+    $clock $earliest $mean $latest $low $high]
+  foreach pin [lrange $sinks $flops end] {
+    puts [format "clock_tree: %s %s %.3f ns ahead of the registers' mean" \
+      $clock [get_full_name $pin] [expr {$mean - [get_property $pin arrival_max_rise]}]]
+  }
   puts [format "FIGURE %s_insertion_ns %.3f" $clock $mean]
   puts [format "FIGURE %s_skew_ns %.3f" $clock [expr {$latest - $earliest}]]
 }
