@@ -86,8 +86,8 @@ R14  the built tree (two trees, 180 ``sg13g2_buf_8`` delay buffers   serious   o
 R15  at a lead of 0.16 to 0.64 ns the SRAM data inputs (0.98 ns of   serious   the SRAM clock pins are tapped 0.9 ns ahead of the  run 010: hold at the SRAM
      hold at the slow corner) still need a delay cell each, and                registers' mean                                     pins, hold cells, setup at
      tables 2 and 3 two                                                                                                            the read-data registers
-R16  a gate is clocked ahead of its registers by its subtree, about  serious   open: no change; a single ``buf_8`` under the small run 010: setup at the gate
-     0.57 ns at the slow corner, and the queue entry-counter gate              entry-counter gates would win 0.17 to 0.27 ns       enables
+R16  a gate is clocked ahead of its registers by its subtree, about  serious   open, no change: one ``buf_8`` under each small     run 010: setup at the gate
+     0.57 ns at the slow corner, and the queue entry-counter gate              entry-counter gate would win 0.17 to 0.27 ns        enables
      enables missed by 0.67 ns before repair
 R17  register arrivals 0.66 ns early and 0.40 ns late around the     moderate  the ungated port registers get delay cells to the   run 010: port skew at three
      mean against the 0.5 ns port budget                                       gated registers' mean                               corners

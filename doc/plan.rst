@@ -27,10 +27,25 @@ words of two bins). Up to 8 slots the histograms use the 256x32 two-port SRAM,
 and from 9 to 12 the 512x32 one. The built configuration has ``SLOTS`` = 8,
 which gives the eight tracks in flight that the requirements name. The first
 synthesis counted 67,436 logic cells at 4 slots, 71,893 at 8 and 74,917 at 12.
-Every setting is more than twice the planned 32,000 cells, because the four
-coalescing queues and the four lanes, which do not scale with the slot count,
-hold most of the logic. The smallest setting would save 6% of the cells and
-halve the tracks in flight, so the planned 8 is kept (see the run records).
+Every setting is more than twice the early estimate of 32,000 cells, because
+the four coalescing queues and the four lanes, which do not scale with the
+slot count, hold most of the logic. The smallest setting would save 6% of the
+cells and halve the tracks in flight, so the planned 8 is kept (see the run
+records).
+
+=====================================  ===============  ==========================================
+count                                  logic cells      source
+=====================================  ===============  ==========================================
+early estimate                         about 32,000     the requirements
+planned size at eight slots            74,500           runs 001 and 004: the four
+                                                        queues about 32,600, the four lanes about
+                                                        20,900, the input, banks, router, readout
+                                                        and configuration about 21,000
+measured at eight slots                78,647           the floorplan database of run 010
+=====================================  ===============  ==========================================
+
+Logic cells are counted without buffers, tie cells and SRAMs, after the scan
+swap. The locked limit on cells is 149,000, twice the planned size.
 
 RTL freeze
 ----------
