@@ -50,8 +50,14 @@ swap. The locked limit on cells is 149,000, twice the planned size.
 RTL freeze
 ----------
 
-The RTL is frozen as of commit 20dd936, the last one that changed ``rtl/``.
-The frozen values are:
+The RTL was frozen as of commit 20dd936. One change followed, with a review
+finding as its reason (S7 in the design review): the configuration port's
+request synchronizers and edge detector take the retimed reset (commits
+e946cee and 6a9ce9f), and the freeze now stands at 6a9ce9f. The outline
+stays the frozen one: the netlist of the change, synthesized with the
+present tools, takes 3% more cell area, and the core is held at the frozen
+size (53.8% at the floorplan) instead of being sized again. The frozen
+values are:
 
 =================================  ==========================================
 item                               frozen value
