@@ -17,7 +17,7 @@ run  stage reached                  commit   WNS (ns)              TNS (ns)    h
 006  timing ECO on run 005, routed  (d)      -1.024 (c)            --          -0.954 (c)    --        0           --
 007  routed, GDS, sign-off run      da07b51  -0.175 (c)            -0.317 (c)  -0.134 (c)    0         0           1,548,238
 008  timing ECO on run 007, routed  420f9b2  -1.080 (c)            -8.744 (c)  -0.064 (c)    --        18,955 (e)  1,551,484
-009  clock-tree probes, a run      79e9dc5  -0.16 (CTS)           --          +0.05 (CTS)   --        --          --
+009  clock-tree probes, a run       79e9dc5  -0.16 (CTS)           --          +0.05 (CTS)   --        --          --
      stopped in detailed route
 010  routed, GDS, sign-off run      33824e0  +0.017 (c)            0.000 (c)   -0.006 (c)    0         0           1,560,707
 ===  =============================  =======  ====================  ==========  ============  ========  ==========  ===============
