@@ -9,97 +9,107 @@ closes, the engine sends the four window counts and the best hypothesis east,
 exactly 44 cycles after the close. The block is built for IHP SG13G2 at
 120 MHz with eight track slots.
 
-![routed layout, run 007](runs/007-route.png)
-
-## Targets and results
-
-Figures come from the runs in `runs/index.rst`. The routed database is run
-007 (flow of commit da07b51). The sign-off figures come from the whole
-`signoff run signoff/dirc_pid.toml -D variant=base --record` on that
-database, whose main figures are in `runs/signoff.csv`; the power ratios
-come from `scripts/power_ratios.py`, which runs `signoff`'s power check on
-the three workloads. Bench figures come from the same sign-off run.
-
-| target | requirement | measured | run | status |
-|---|---|---|---|---|
-| core clock | 120 MHz (8.333 ns), slow corner, 5% OCV, 250 ps | setup -0.175 ns in mode func, 5 of 20,852 endpoints (extracted, maximum RC) | 007 | missed |
-| hold | 50 ps, slow and fast | -0.134 ns at the slow corner (19 endpoints), -0.111 ns at the typical and -0.092 ns at the fast one, both modes | 007 | missed |
-| register-port clock | 30 MHz | no violating path | 007 | met, not signed off |
-| slew, capacitance, fanout | Liberty's and the SDC's; a buffer at each port | no pin over its limit; a buffer at each port (`electrical` passed) | 007 | met |
-| clock-pin slew | 150 ps at typical | 277 ps, 129 of 9,957 pins over | 007 | missed |
-| port-register skew | 2% of the period or 300 ps (500 ps with macros) | track input registers 0.567 ns after the registers' mean, 114 of 253 port registers over | 007 | missed |
-| throughput | 1 hit per cycle at the rated load | `hits_per_cycle` 1.0, `increments_per_hypothesis` 1.0 | bench `workload` | met |
-| dropped increments at the rated load | 0 | `dropped_increments` 0 | bench `workload` | met |
-| close-to-PID latency | fixed, at most 64 cycles | 44 cycles in every run, spread 0 | bench, all runs | met |
-| logic cells | about 32,000 | 74,521 at 8 slots (67,436 at 4) | 001, 004 | missed, see below |
-| outline | 1.6:1 at 53% | 2,628.5 x 1,644.3 um core, 53.07% | 002 | met |
-| flops behind clock gates | at least 90% | 95.7% | 007 | met |
-| scan chains | per domain, about 700 at most | 15 chains of 651 to 658 on core_clk, 1 of 94 on cfg_clk, shift simulated on the routed netlist | 007 | met |
-| coverage | 90% lines and branches | 100% and 100% | bench | met |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | bench | met |
-| routing and antennas | clean | no router violation, open or short; no antenna violation | 007 | met |
-| DRC, LVS | clean | the kit's main DRC rules clean (extra rules left out, as at a release of over 10,000 cells; density not checked); LVS clean, the SRAMs as the kit's black boxes | 007 | met |
-| IR drop | 3% per rail | 0.94% at full-load power, fed at the 560 strap crossings of each net | 007 | met |
-| idle power | at most 15% of full load | 14.6% (9.80 mW of standard-cell power against 66.95 mW) | 007 | met |
-| 25% load power | at most 45% of full load | 38.4% (25.71 mW) | 007 | met |
+![routed layout, run 010](runs/010-route.png)
 
 ## Status
 
-The design is **not signed off**. The whole run of
-`signoff run signoff/dirc_pid.toml -D variant=base --record` on the run 007
-database passed 26 checks and left slack and clocks open (and failed
-electrical only because its pending row had nothing left to cover; the row
-is gone since). The project's own checks passed all six, the power ratios
-included. The RTL, the reference model and the bench are complete at full
-size, and the bench passes all ten runs with full coverage and the mutant
-bars. `signoff/pending` lists every check that fails, with its figure and
-reason.
+The design is **not signed off**. Release 1.0 is the routed database of run
+010 (flow of commit 33824e0), with four small misses open. The whole run of
+`signoff run signoff/dirc_pid.toml -D variant=base --record` on it passed 26
+checks; slack, clocks and electrical are open, each with its figure and cause
+in `signoff/pending` and `runs/010-route.rst`:
 
-What is open, with its cause (runs/007):
+- hold at one SRAM data pin (table 0, `A_DIN[39]`), -0.006 ns at the fast
+  corner, 1 of 20,848 endpoints; setup is met at every corner (+0.017 ns at
+  the slow one);
+- clock-pin slew at the typical corner, up to 494 ps against 150 ps on 173
+  of 9,957 pins, behind nine tree buffers whose routed nets span 270 to
+  480 um;
+- port skew of the two core reset synchronizer registers, 0.620 ns before the
+  registers' mean against 0.5 ns at the slow corner;
+- capacitance at one buffer output, 662.5 fF against 600 fF at the slow corner.
 
-- Setup, -0.175 ns on 5 endpoints, the queues' entry-counter clock-gate
-  enables, behind undersized drivers (an `sg13g2_buf_2` driving 220 fF).
-- Hold, -0.134 ns at the slow corner on scan-data inputs and -0.111 ns at
-  the typical corner on table 3's SRAM enable.
-- Clock-pin slew, 277 ps on 129 pins, and port skew, the track input
-  registers 0.567 ns after the registers' mean: trunk delay buffers of
-  `sg13g2_buf_4` drive wires that the router takes around the SRAMs.
-- The timing ECO (`make eco`, run 008) on sign-off's extraction met port
-  skew, cut the clock-pin slew to 217 ps on 59 pins and hold to -0.064 ns,
-  but its repair put fanout buffers on nets whose antenna diodes it counted
-  as loads, timed them with no wire (setup -1.080 ns at sign-off), and its
-  database lost the router's minimum-area patches. The script is fixed
-  for all three (runs/008-eco.rst), and has not been run in full since, so
-  the hand-off database stays run 007's.
-- Cell count, as below.
+Each is a repair by cell sizing or one delay cell on the routed database,
+which the timing ECO (`make eco`, `SIGNOFF_VARIANT=eco`) does; it was not run
+on run 010. The project's own checks passed all six on run 010, the power
+ratios included. The RTL, reference model and testbench are complete at full
+size, and the testbench passes all ten runs with full coverage and the mutant
+bars.
 
-**RTL freeze.** The RTL is frozen as of commit 20dd936, the last change to
-`rtl/`: eight slots (256x32 histogram SRAMs), a close-to-PID latency L of
-44 cycles, and a core of 2,628.5 x 1,644.3 um (4.322 mm2) at 53% starting
-utilization and 1.6:1, in a die of 2,648.64 x 1,664.46 um (4.409 mm2). The
-first full pass (run 005) called for no RTL change: its worst setup path
-lost its time in undersized cells (0.85 ns in one `sg13g2_buf_1` driving
-168 fF), not in logic depth, and the timing ECO's repair took it to
-+0.066 ns before routing with cell changes only (run 006). After the
-freeze, an RTL change needs a reason from a report, a review or a failing
-test, written in its commit message (`doc/plan.rst`, "RTL freeze").
+What changed since run 007 (runs 009 and 010):
 
-The cell count is more than twice the requirements' estimate of about 32,000 at
-every slot count. The four coalescing queues and the four lanes hold most of
-the logic and do not scale with the slot count, so the planned eight slots are
-kept. The locked limits plan 64,000 cells, and the size check allows 1.5 times
-that.
+- The `core_clk` tree is one tree for the clock gates and the ungated
+  registers, `sg13g2_buf_16` every 250 um on the trunk, with the SRAM clock
+  pins tapped about 0.9 ns ahead of the registers and the leaves sized to
+  their slew (`flow/clock_buffers.tcl`). Insertion fell from 4.89 to 2.37 ns
+  at the slow corner, the hold buffers after the tree from 2,182 to 546, and
+  the idle power ratio from 14.6% to 13.1%.
+- The flow repairs at the slow, typical and fast corners.
+- The configuration port's request synchronizers and edge detector take the
+  retimed reset (review finding S7), the one RTL change after the freeze.
+- The core keeps the frozen outline (2,628.48 x 1,644.30 um, 53.8% at the
+  floorplan), held by `DIRC_CORE_SIZE`.
+
+## Targets and results
+
+Figures come from the runs in `runs/index.rst`. Sign-off figures are from the
+whole sign-off run on the run 010 database (commit 33824e0), whose main
+figures are in `runs/signoff.csv`; the power ratios come from
+`scripts/power_ratios.py`, which runs `signoff`'s power check on the three
+testbench workloads of the same database. Bench figures come from the same
+sign-off run.
+
+| target | requirement | measured | run | status |
+|---|---|---|---|---|
+| core clock | 120 MHz (8.333 ns), slow corner, 5% OCV, 250 ps | setup +0.017 ns in mode func (extracted, maximum RC); +2.62 ns typical, +3.11 ns fast | 010 | met |
+| hold | every corner, both modes | -0.006 ns at the fast corner, 1 endpoint; +0.015 ns typical, +0.033 ns slow | 010 | missed |
+| register-port clock | 30 MHz | no violating path | 010 | met |
+| slew, capacitance, fanout | Liberty's and the SDC's; a buffer at each port | one pin at 662.5 fF against 600 fF; slew and fanout met; a buffer at each port | 010 | missed |
+| clock-pin slew | 150 ps at typical | 494 ps, 173 of 9,957 pins over | 010 | missed |
+| port-register skew | 2% of the period or 300 ps (500 ps with macros) | 0.620 ns at the slow corner, 2 of 253 port registers over (the reset synchronizer); 0.39 ns typical, 0.26 ns fast | 010 | missed |
+| throughput | 1 hit per cycle at the rated load | `hits_per_cycle` 1.0, `increments_per_hypothesis` 1.0 | bench `workload` | met |
+| dropped increments at the rated load | 0 | `dropped_increments` 0 | bench `workload` | met |
+| close-to-PID latency | fixed, at most 64 cycles | 44 cycles in every run, spread 0 | bench, all runs | met |
+| logic cells | about 32,000 (locked limit 149,000) | 78,647 | 010 | over the estimate, within the limit; see below |
+| outline | 1.6:1 at 53%; die at most 4,409,000 um2 | 2,628.48 x 1,644.30 um core, 53.8% at the floorplan; die 4,408,555 um2 | 010 | met |
+| flops behind clock gates | at least 90% | 95.7% | 010 | met |
+| scan chains | per domain, about 700 at most | 14 chains of 658 and one of 651 on core_clk, one of 94 on cfg_clk, shift simulated on the routed netlist | 010 | met |
+| coverage | 90% lines and branches | 100% (704 of 704) and 100% (217 of 217) | 010 | met |
+| mutants | 85% of all, 70% of control | 30 of 30, 19 of 20 | 010 | met |
+| routing and antennas | clean | no router violation, open or short; no antenna violation | 010 | met |
+| DRC, LVS | clean | the kit's deck (590 rules) clean; LVS clean, the SRAMs as the kit's black boxes | 010 | met |
+| IR drop | 3% per rail | 1.75% (VSS) and 1.25% (VDD) at full-load power, fed at the chip strap crossings | 010 | met |
+| idle power | at most 15% of full load | 13.1% (8.61 mW of standard-cell power against 65.74 mW) | 010 | met |
+| 25% load power | at most 45% of full load | 37.3% (24.50 mW) | 010 | met |
+| full-load power | reported | 127.27 mW total, 61.54 mW SRAMs, 18.65 mW clock tree, typical corner | 010 | reported |
+
+The logic cell count is over twice the requirements' early estimate of about
+32,000. The four coalescing queues and the four lanes hold most of the logic
+and do not scale with the slot count, so the planned eight slots are kept.
+The planned size at eight slots is 74,500 logic cells (runs 001 and 004:
+queues about 32,600, lanes about 20,900, the rest about 21,000), and the
+locked limit is 149,000, twice that. Run 010 counts 78,647 logic cells,
+without buffers, tie cells and SRAMs (`doc/plan.rst`, "Sizing").
+
+**RTL freeze.** The RTL was frozen at commit 20dd936 and changed once after,
+for review finding S7 (commits e946cee and 6a9ce9f); the freeze stands at
+6a9ce9f: eight slots (256x32 histogram SRAMs), a close-to-PID latency L of
+44 cycles, and the frozen outline (`doc/plan.rst`, "RTL freeze").
+
+**Release 1.0** is marked at the commit that adds this paragraph. Its
+database is run 010 of commit 33824e0's flow, not signed off, with the open items above. It was not produced by `make signoff`
+from a clean checkout: the flow ran from the placed database of the same
+synthesis, floorplan and placement inputs, and the sign-off run read its
+database. `signoff run --release` was not run, since it admits nothing open.
 
 The design is one flat level, so the flat timing of the hierarchy is the
 level's own timing from `signoff`.
 
-`make ci` runs the bench checks beside the flow through placement, the flow
-on eight threads. On a clean clone with an empty HOME it passed in 35
-minutes (12 of 12 steps), over the 20-minute aim, because the flow through
-placement alone takes most of it at this size. A clean clone of commit
-d29c64a, with an empty HOME, the flow on four threads and the bench checks
-on two, passed 12 of 12 steps in 19 minutes 20 seconds; one of commit
-4ffde3c, the same way beside an eight-thread flow run, in 21 minutes.
+`make ci` runs the bench checks beside the flow through placement. A clean
+clone of commit bc8e2f0, with an empty HOME, the flow on three threads and
+the bench checks on two, passed 12 of 12 steps in 23 minutes 36 seconds,
+beside a 12-thread flow run; commit d29c64a ran the same way, alone, in
+19 minutes 20 seconds.
 
 ## Using the repository
 
@@ -124,7 +134,8 @@ insertion and skew, and the power ratios).
 | `make place` | synthesis, floorplan, scan swap, power grid and global placement |
 | `make final` | the rest of the flow to the routed database and GDS |
 | `make eco` | the timing ECO on the routed database (clock-tree sizing, setup and hold repair on sign-off's extraction, then a detailed route of every signal net) |
-| `make views` | the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) under `build/views` |
+| `make views` | the hand-off views of the signed-off database under `build/views`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, the final netlist, standalone SDC for `func` and `shift`, and the power reports for full load, idle and 25% hits; then `scripts/check_views.py`, which holds them against the database and flat timing |
+| `make views-faults` | damaged copies of the built views, each of which the views check must fail |
 | `make signoff` | the whole flow from a clean checkout, `signoff run signoff/dirc_pid.toml` and the project's own checks on the routed database; `SIGNOFF_VARIANT=eco` runs the timing ECO first and signs off its database |
 | `python3 model/make_cases.py` | regenerates the bench cases in `tests/cases` |
 
