@@ -16,7 +16,7 @@ name their run, as listed in the run table (Runs).
 Outline and placement
 ---------------------
 
-The block is a rectangle of 2,648.64 by 1,664.46 um (4.409 mm2, run 007), with
+The block is a rectangle of 2,648.64 by 1,664.46 um (4.409 mm2, run 010), with
 its long side west to east. Its cells and SRAMs stay at least 10.08 um inside
 the outline, and its pins lie on the outline itself. That margin serves as the
 block's halo, so your cells and wires can come up to the outline. Leave room
@@ -147,25 +147,27 @@ halfway between the ``VDD`` straps. Connect each crossing of a strap with a
 stripe of the same net.
 
 The static IR drop inside the block must stay within 3% of the supply on each
-rail, counted from the strap crossings to the cell and SRAM pins. Run 007
-measured 0.94% at full-load power, fed at the 560 crossings of each net, with
+rail, counted from the strap crossings to the cell and SRAM pins. Run 010
+measured 1.75% on ``VSS`` and 1.25% on ``VDD`` at full-load power, fed at the
+chip strap crossings of each net, with
 the ``VDD`` straps from 50 um above the core's south edge. The analysis takes
 each crossing as an ideal source. The chip's drop from its bumps to the
 crossings therefore comes on top of the block's, and your grid must keep it
 within the chip's share of the supply budget.
 
-The power of one copy in run 007, from sign-off's power check on the bench's
-workloads, is as follows.
+The power of one copy in run 010, from sign-off's power check on the
+testbench's workloads at the typical corner, is as follows.
 
-========================================  ==============  ===========================
+========================================  ==============  ===========
 workload                                  standard cells  whole block
-========================================  ==============  ===========================
-full load, one hit per cycle              66.95 mW        128.48 mW
-idle, configured with no traffic          9.80 mW         given by the power report
-25% hit occupancy, one hit in 4 cycles    25.71 mW        given by the power report
-========================================  ==============  ===========================
+========================================  ==============  ===========
+full load, one hit per cycle              65.74 mW        127.27 mW
+idle, configured with no traffic          8.61 mW         8.61 mW
+25% hit occupancy, one hit in 4 cycles    24.50 mW        28.53 mW
+========================================  ==============  ===========
 
-The SRAMs take 61.53 mW at full load and the clock trees 19.75 mW (run 007).
+The SRAMs take 61.54 mW at full load and the clock trees 18.65 mW (run 010).
+``make views`` writes one report per workload next to the views.
 
 Clocks
 ------
@@ -185,27 +187,30 @@ block's clock pin earlier than your registers by that delay at each corner,
 because the port budgets count from the mean clock arrival at the block's
 registers.
 
-Insertion delay of run 007
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Insertion delay
+~~~~~~~~~~~~~~~
 
-The clock trees are being rebuilt. The figures below belong to the trees of
-run 007 and stand here only until the views of the rebuilt trees are written.
-Take the figures for your tree from the timing views.
+The mean clock arrival at the block's registers, from sign-off's extraction
+of run 010, is as follows. The timing views carry the same latency.
 
-============  =======  ==============  ==============  =======  ====================================================================================
-clock         corner   mean (ns)       range (ns)      run      measured by
-============  =======  ==============  ==============  =======  ====================================================================================
-``core_clk``  slow     4.963           4.068 to 5.725  run 007  the project's clock check, late arrival at the register and SRAM clock pins on the flow's parasitics
-``core_clk``  slow     4.887           --              run 007  sign-off's port-skew check, mean of the 9,863 register clock pins on sign-off's extraction
-``core_clk``  typical  given by views  --              --       --
-``core_clk``  fast     given by views  --              --       --
-``cfg_clk``   all      given by views  --              --       --
-============  =======  ==============  ==============  =======  ====================================================================================
+============  =======  =========
+clock         corner   mean (ns)
+============  =======  =========
+``core_clk``  slow     2.370
+``core_clk``  typical  1.497
+``core_clk``  fast     1.008
+``cfg_clk``   slow     0.718
+``cfg_clk``   typical  0.449
+``cfg_clk``   fast     0.298
+============  =======  =========
 
-The spread of 1.657 ns in run 007 lies inside the block and does not concern
-your tree. Of the port registers, the track input registers were clocked
-latest, up to 0.567 ns after the mean and over the limit of 0.5 ns (run 007,
-see the open items below).
+Inside the block the ``core_clk`` registers spread from 1.52 to 3.34 ns at
+the slow corner (5% to 95% within 2.10 to 2.86 ns, run 010, the project's
+clock check on the flow's parasitics). The SRAM clock pins are tapped 0.58 to
+0.96 ns ahead of the registers' mean on purpose. The spread lies inside the
+block and does not concern your tree. The port registers lie within 0.5 ns
+of the mean at every corner except the two core reset synchronizer
+registers, 0.62 ns early at the slow corner (see the open items below).
 
 Port timing
 -----------
@@ -250,7 +255,7 @@ The timing views are written from constraints without the driver, so your
 timing reads each port with its real slew and load. Still drive each input at
 least as strongly as an ``sg13g2_buf_4`` and load each output with at most
 20 fF, because the block's slew and capacitance checks were made with these
-assumptions. Each port has a buffer at its pin (run 007).
+assumptions. Each port has a buffer at its pin (run 010).
 
 Paths between the two clocks inside the block are bounded to 8.333 ns in
 ``func`` and 40 ns in ``shift`` and are not checked for hold, because they pass
@@ -285,9 +290,7 @@ reset part of the core, which is reset within four ``core_clk`` edges after
 reset. It holds every register that drives a table SRAM pin, the configuration
 write path, and the configuration port's request synchronizers and request edge
 detector. The start of an access therefore changes only at ``core_clk`` edges,
-and a reset edge cannot cut into the start of a table write. The request
-synchronizers and the edge detector were moved onto the retimed reset after run
-007, so run 007's layout and figures do not contain that change.
+and a reset edge cannot cut into the start of a table write.
 
 ``core_rst_n`` alone
   Every slot becomes free and the queues empty. The histograms read as zero,
@@ -326,7 +329,7 @@ Every flip-flop is a scan flop. Each copy has 16 chains, separate per clock
 domain, from ``scan_in[i]`` to ``scan_out[i]``.
 
 =============  ============  =========================================  ==================
-chains         clock         ports                                      flops (run 007)
+chains         clock         ports                                      flops (run 010)
 =============  ============  =========================================  ==================
 0 to 13        ``core_clk``  ``scan_in[0..13]``, ``scan_out[0..13]``    658 each
 14             ``core_clk``  ``scan_in[14]``, ``scan_out[14]``          651
@@ -334,7 +337,7 @@ chains         clock         ports                                      flops (r
 =============  ============  =========================================  ==================
 
 The chains are stitched after global placement. The ``core_clk`` flops are cut
-into 15 chains of equal length, rounded up (658 in run 007), and chain 14 takes
+into 15 chains of equal length, rounded up (658 in run 010), and chain 14 takes
 the rest. Another layout can give slightly different lengths, which the final
 netlist shows. Each chain snakes north and south through a vertical strip of
 the core, so both of its ends lie near the south edge. A synchronizer's first
@@ -351,7 +354,7 @@ pin               ``func``        ``shift``
 ``cfg_clk``       30 MHz          25 MHz
 ================  ==============  =================================================
 
-The shift of all 16 chains was simulated on the routed netlist of run 007. The
+The shift of all 16 chains was simulated on the routed netlist of run 010. The
 SRAMs are not in the chains, and their built-in self-test pins are tied
 inactive inside the block.
 
@@ -384,21 +387,20 @@ fast view the slow corner's clock-to-output delays.
 Open items and checks left to the chip
 --------------------------------------
 
-These items were not met or not checked at the block's level. The open timing
-figures are those of run 007 and are kept in the sign-off pending list.
+These items were not met or not checked at the block's level. The open
+figures are those of run 010 and are kept in the sign-off pending list.
 
 ==============================  =======  =============================================================================================
 item                            run      state
 ==============================  =======  =============================================================================================
-setup                           run 007  -0.175 ns in ``func`` at the slow corner on 5 endpoints, the queues' entry-counter clock-gate enables
-hold                            run 007  -0.134 ns at the slow corner (19 endpoints, scan-data inputs), -0.111 ns at the typical and -0.092 ns at the fast corner (table 3's SRAM enable)
-clock-pin slew                  run 007  277 ps against 150 ps at the typical corner, 129 of 9,957 pins
-port skew                       run 007  track input registers 0.567 ns after the mean against 0.5 ns, 114 of 253 port registers
-retimed reset of the port       --       not yet through the flow
-SRAM contents                   run 007  the kit's black boxes in LVS and extraction, so their insides were not checked
-DRC                             run 007  the kit's main rules only, with the extra rules left out
-density and metal fill          run 007  not checked and not inserted, so both are left to the chip. The block holds plain filler cells only, because the kit's decap cells break rule M1.b next to routed wires.
-IR drop                         run 007  static drop only, with the straps placed as in section Power. Other strap positions at the same pitch were not analyzed.
+hold                            run 010  -0.006 ns at the fast corner in both modes, one endpoint (table 0's ``A_DIN[39]``); setup is met at every corner
+clock-pin slew                  run 010  494 ps against 150 ps at the typical corner, 173 of 9,957 pins, behind nine tree buffers
+port skew                       run 010  the two core reset synchronizer registers 0.620 ns before the mean against 0.5 ns at the slow corner
+capacitance                     run 010  one buffer output at 662.5 fF against 600 fF at the slow corner
+SRAM contents                   run 010  the kit's black boxes in LVS and extraction, so their insides were not checked
+DRC                             run 010  the kit's deck of 590 rules is clean; density is not checked
+density and metal fill          run 010  not checked and not inserted, so both are left to the chip. The block holds plain filler cells only, because the kit's decap cells break rule M1.b next to routed wires.
+IR drop                         run 010  static drop only, with the straps placed as in section Power. Other strap positions at the same pitch were not analyzed.
 scan capture                    --       not a timed mode. Only shift is constrained and simulated.
 SRAM self-test                  --       not available, because the self-test pins are tied inactive
 ==============================  =======  =============================================================================================
