@@ -37,3 +37,6 @@ patches (``runs/008-eco.rst``).
 
 ``runs/signoff.csv`` holds the main figures of the last recorded whole sign-off run;
 it is written by ``signoff run signoff/dirc_pid.toml --record`` (run 010).
+
+``runs/011-views.rst`` records the hand-off views and the three power results
+built from run 010's database.
