@@ -96,6 +96,13 @@ for review finding S7 (commits e946cee and 6a9ce9f); the freeze stands at
 6a9ce9f: eight slots (256x32 histogram SRAMs), a close-to-PID latency L of
 44 cycles, and the frozen outline (`doc/plan.rst`, "RTL freeze").
 
+**Hand-off views.** `make views` writes the views of the signed-off database
+to `build/views` (they are generated, not committed): GDS, LEF, Liberty and
+SPEF at the slow, typical and fast corners, the final netlist, standalone SDC
+for `func` and `shift`, and the power reports of the three workloads. On run
+010 its check passed 65 items (`runs/011-views.rst`), and
+`make views-faults` showed the check failing on each damaged copy.
+
 **Release 1.0** is marked at the commit that adds this paragraph. Its
 database is run 010 of commit 33824e0's flow, not signed off, with the open items above. It was not produced by `make signoff`
 from a clean checkout: the flow ran from the placed database of the same
