@@ -30,8 +30,14 @@ in `signoff/pending` and `runs/010-route.rst`:
 - capacitance at one buffer output, 662.5 fF against 600 fF at the slow corner.
 
 Each is a repair by cell sizing or one delay cell on the routed database,
-which the timing ECO (`make eco`, `SIGNOFF_VARIANT=eco`) does; it was not run
-on run 010. The project's own checks passed all six on run 010, the power
+which the timing ECO (`make eco`, `SIGNOFF_VARIANT=eco`) does. The ECO was
+run on run 010's database (scripts of commit f4f3364): it sized 40 clock-tree
+buffers (26 drivers still over 0.20 ns at the slow corner), repaired setup to
++0.112 ns and put 20 hold cells in, and routed clean. A sign-off run of its
+database was stopped after 17 checks for lack of time: slack passed at every
+corner in both modes, and the capacitance miss stayed (669.4 fF); clocks,
+DRC and LVS were not read. It is therefore not the hand-off, and its figures
+are not recorded in `runs/`. The project's own checks passed all six on run 010, the power
 ratios included. The RTL, reference model and testbench are complete at full
 size, and the testbench passes all ten runs with full coverage and the mutant
 bars.
