@@ -10,8 +10,10 @@ RESULTS := $(WORK_HOME)/results/ihp-sg13g2/dirc_pid/base
 ECO_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/dirc_pid/eco
 VIEWS := $(ROOT)/build/views
 VIEWS_WORK := $(ROOT)/build/views-work
-# the database that is signed off and handed off: base or eco
-SIGNOFF_VARIANT ?= base
+# the database that is signed off and handed off: eco (the timing ECO on the
+# routed database, which repairs hold and the drivers over their limits on
+# sign-off's extraction) or base (the flow's routed database)
+SIGNOFF_VARIANT ?= eco
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(DESIGN_CONFIG) \
 	WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
@@ -86,10 +88,9 @@ views-faults:
 	cd $(ROOT) && python3 tests/faults/views_faults.py --views $(VIEWS) --results $(VIEWS_RESULTS) \
 		--work $(VIEWS_WORK)/faults
 
-# the whole flow, the sign-off command and the project's own checks on the
-# flow's routed database; SIGNOFF_VARIANT=eco runs the timing ECO first and
-# signs off its database instead (run 008 left it worse in setup, see
-# runs/008-eco.rst)
+# the whole flow, the timing ECO, the sign-off command and the project's own
+# checks on the ECO's database; SIGNOFF_VARIANT=base signs off the flow's
+# routed database instead
 signoff: $(if $(filter eco,$(SIGNOFF_VARIANT)),eco,final)
 	signoff run signoff/dirc_pid.toml -D variant=$(SIGNOFF_VARIANT) -j $(NUM_CORES); verdict=$$?; \
 	VARIANT=$(SIGNOFF_VARIANT) NUM_CORES=$(NUM_CORES) scripts/own_checks.sh; own=$$?; \

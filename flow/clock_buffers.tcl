@@ -138,9 +138,34 @@ proc attach_sram_clocks {lead_ns radius_um buffer_master} {
 # keeps the slew at its loads within limit_ns. The tree builder uses its
 # level buffer for the leaves of every gated subtree too, and some 1,800
 # sg13g2_buf_8 there would draw a third more clock power than the
-# sg13g2_buf_4 that most of them need.
-proc trim_clock_buffers {limit_ns masters} {
+# sg13g2_buf_4 that most of them need. A leaf whose loads span more than
+# long_um (half perimeter of their box) is held to long_limit_ns instead:
+# the registers of a small gated group can lie hundreds of micrometres
+# apart, and the router detours such nets. In run 010 a leaf of the K bank's
+# readback registers spanned 886 um, routed 1.64 mm and loaded its
+# sg13g2_buf_4 with 324 fF, for 494 ps of clock-pin slew at the typical
+# corner, where its placement estimate had met 0.15 ns at the slow one.
+proc net_span { net } {
+  set xs {}
+  set ys {}
+  foreach term [$net getITerms] {
+    lassign [$term getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] < 2} {
+    return 0
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+}
+
+proc trim_clock_buffers {limit_ns long_um long_limit_ns masters} {
   set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 
@@ -178,8 +203,16 @@ proc trim_clock_buffers {limit_ns masters} {
 
   # try the masters in order
   set counts {}
+  set long 0
   foreach name $leaves {
-    set original [[[$block findInst $name] getMaster] getName]
+    set inst [$block findInst $name]
+    set original [[$inst getMaster] getName]
+    set span [expr {[net_span [[$inst findITerm X] getNet]] / double($units)}]
+    set limit $limit_ns
+    if {$span > $long_um} {
+      set limit $long_limit_ns
+      incr long
+    }
     set loads [get_pins -of_objects [get_nets -of_objects [get_pins $name/X]] -filter "direction == input"]
     foreach master $masters {
       replace_cell $name $master
@@ -187,12 +220,13 @@ proc trim_clock_buffers {limit_ns masters} {
       foreach pin $loads {
         set slew [expr {max($slew, [get_property $pin slew_max])}]
       }
-      if {$slew <= $limit_ns} {
+      if {$slew <= $limit} {
         break
       }
     }
     dict incr counts "$original to $master"
   }
+  puts "clock_buffers: $long of [llength $leaves] leaves span more than $long_um um"
   dict for {change count} $counts {
     puts "clock_buffers: $change: $count"
   }
@@ -254,6 +288,97 @@ proc split_clock_fanout {limit} {
     }
   }
   puts "clock_buffers: $copies buffer copies for the fanout limit"
+}
+
+# Cut loads ({x y term} each) in halves along the longer side of their box
+# until each part spans at most span (DBU, half perimeter).
+proc cut_by_span { loads span } {
+  set xs [lsort -integer [lmap load $loads {lindex $load 0}]]
+  set ys [lsort -integer [lmap load $loads {lindex $load 1}]]
+  set dx [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set dy [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $loads] < 2 || $dx + $dy <= $span} {
+    return [list $loads]
+  }
+  set loads [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $loads]
+  set half [expr {[llength $loads] / 2}]
+  return [concat [cut_by_span [lrange $loads 0 [expr {$half - 1}]] $span] \
+            [cut_by_span [lrange $loads $half end] $span]]
+}
+
+# Give each part of a tree buffer's loads that lies more than span_um from
+# the rest a copy of the buffer at its centre, fed from the same net, where
+# the buffer drives no other tree buffer. The tree builder leaves small
+# gated groups on one leaf whatever their spread: in run 010 the four K-bank
+# readback registers on one sg13g2_buf_4 spanned 886 um, the route took
+# 1.64 mm and 324 fF, and their clock pins saw 494 ps at the typical corner
+# against 150 ps. The same held for two trunk buffers that drive clock gates
+# hundreds of micrometres apart. A copy adds no level, so the insertion
+# delay of the part stays about the same.
+proc split_long_clock_nets { span_um } {
+  set block [ord::get_db_block]
+  set span [expr {round($span_um * [$block getDbUnitsPerMicron])}]
+  set copies 0
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(clkbuf|delaybuf)_} [[$driver getInst] getName]]} {
+      continue
+    }
+    set loads {}
+    set level 0
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal]} {
+        if {[regexp {^(clkbuf|delaybuf)_} [[$term getInst] getName]]} {
+          set level 1
+        }
+        lassign [$term getAvgXY] found x y
+        lappend loads [list $x $y $term]
+      }
+    }
+    if {$level || [net_span $net] <= $span} {
+      continue
+    }
+    set inst [$driver getInst]
+    set input [[$inst findITerm A] getNet]
+    set parts [cut_by_span $loads $span]
+    set index 0
+    foreach part $parts {
+      set sx 0
+      set sy 0
+      foreach load $part {
+        incr sx [lindex $load 0]
+        incr sy [lindex $load 1]
+      }
+      set x [expr {$sx / [llength $part]}]
+      set y [expr {$sy / [llength $part]}]
+      if {$index == 0} {
+        # the first part keeps the buffer, moved to its centre
+        $inst setLocation $x $y
+      } else {
+        set name "[$inst getName]_span$index"
+        set copy [odb::dbInst_create $block [$inst getMaster] $name]
+        set copy_net [odb::dbNet_create $block "${name}_net"]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect $input
+        [$copy findITerm X] connect $copy_net
+        foreach load $part {
+          set term [lindex $load 2]
+          $term disconnect
+          $term connect $copy_net
+        }
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        incr copies
+      }
+      incr index
+    }
+    incr split
+  }
+  puts "clock_buffers: $split clock nets over $span_um um split with $copies buffer copies"
 }
 
 # Registers next to the ports that match the patterns, through buffers only

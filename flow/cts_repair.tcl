@@ -47,17 +47,24 @@ proc move_gates_to_tree_roots { limit_um } {
 }
 move_gates_to_tree_roots 50
 
-# Split clock nets over the fanout limit, size each leaf buffer to what its
-# slew needs, delay the ungated port registers, then tap the SRAM clock pins
-# 0.9 ns ahead of the registers (flow/clock_buffers.tcl). A limit of 0.15 ns
-# at the slow corner is about 0.10 ns at the typical one, which leaves room
-# for the routed wires against the 0.15 ns limit there. At 0.9 ns the SRAM
-# inputs (0.98 ns of data hold at the slow corner) need few delay cells.
+# Split clock nets that spread over more than 150 um or the fanout limit,
+# size each leaf buffer to what its slew needs, delay the ungated port
+# registers, then tap the SRAM clock pins 0.9 ns ahead of the registers
+# (flow/clock_buffers.tcl). A limit of 0.15 ns at the slow corner is about
+# 0.10 ns at the typical one, which leaves room for the routed wires against
+# the 0.15 ns limit there; leaves over 100 um are held to 0.10 ns, since
+# routing took such nets up to twice their span (run 010). The port groups
+# include core_rst_n: its two synchronizer registers, ungated, were clocked
+# 0.620 ns before the registers' mean at the slow corner (run 010). At 0.9 ns
+# the SRAM inputs (0.98 ns of data hold at the slow corner) need few delay
+# cells.
 source [file join [file dirname [info script]] clock_buffers.tcl]
+split_long_clock_nets 150
+split_clock_fanout 8
 split_clock_fanout 8
 detailed_placement
-trim_clock_buffers 0.15 {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-delay_ungated_registers 0.1 {hit_* trk_* pid_*} sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_4
+trim_clock_buffers 0.15 100 0.10 {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+delay_ungated_registers 0.1 {hit_* trk_* pid_* core_rst_n} sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_4
 attach_sram_clocks 0.9 500 sg13g2_buf_8
 detailed_placement
 

@@ -158,8 +158,14 @@ source [file join [file dirname [info script]] clock_sizing.tcl]
 size_clock_drivers 0.20 {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 report_slack "after clock sizing"
 
+# Drivers over their capacitance or slew limit on the routed wires take the
+# next stronger cell of their family (flow/drive_sizing.tcl).
+source [file join [file dirname [info script]] drive_sizing.tcl]
+size_limit_violators $::env(REPORTS_DIR)/eco_limits.rpt 3
+report_slack "after drive sizing"
+
 # Setup first, since the hold cells below go only where setup slack allows,
-# within a bounded effort. No repair_design: the routed database meets
+# within a bounded effort. No repair_design beyond the sizing above: the routed database meets
 # sign-off's slew, capacitance and fanout limits (run 007), and in run 008
 # the resizer counted antenna diodes as fanout, which sign-off does not,
 # and put 37 buffers on 24 such nets, one of them on 404 fF. Setup repair

@@ -39,7 +39,8 @@ STAGES = [
                                  "flow/port_buffers.tcl"], "base"),
     ("route", "5", ["routing"], ["flow/global_route.tcl", "flow/hold_fix.tcl"], "base"),
     ("finish", "6", [], [], "base"),
-    ("eco", "*", [], ["flow/eco.tcl", "flow/antenna_rounds.tcl", "flow/clock_sizing.tcl"], "eco"),
+    ("eco", "*", [], ["flow/eco.tcl", "flow/antenna_rounds.tcl", "flow/clock_sizing.tcl",
+                          "flow/drive_sizing.tcl"], "eco"),
 ]
 
 

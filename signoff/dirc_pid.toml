@@ -4,12 +4,12 @@ include = ["signoff/dirc_pid.limits.toml", "signoff/dirc_pid.sources.toml"]
 design = "design.json"
 patience = 4
 
-# The signed-off database is the flow's routed one; -D variant=eco reads the
-# timing ECO's (make eco) and -D stage=4_cts an earlier stage.
+# The signed-off database is the timing ECO's (make eco); -D variant=base
+# reads the flow's routed one and -D stage=4_cts an earlier stage.
 [vars]
 power_run = "test=workload"
 stage = "6_final"
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/dirc_pid/base/1_2_yosys.v"
