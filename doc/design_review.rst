@@ -90,8 +90,16 @@ R16  a gate is clocked ahead of its registers by its subtree, about  serious   o
      0.57 ns at the slow corner, and the queue entry-counter gate              entry-counter gate would win 0.17 to 0.27 ns        enables
      enables missed by 0.67 ns before repair
 R17  register arrivals 0.66 ns early and 0.40 ns late around the     moderate  the ungated port registers get delay cells to the   run 010: port skew at three
-     mean against the 0.5 ns port budget                                       gated registers' mean                               corners
+     mean against the 0.5 ns port budget                                       gated registers' mean; from commit f073d4d the      corners; run 014: the core
+                                                                               core reset synchronizer's too (0.62 ns early in     reset synchronizer
+                                                                               run 010)
+R18  a small gated group's registers lie hundreds of micrometres     serious   tree-buffer nets that span more than 150 um are     run 014: clock-pin slew at
+     apart on one leaf, and the routed detour gives up to 494 ps of            cut into parts, each with a copy of the buffer at   the typical corner
+     clock-pin slew at the typical corner (run 010), 267 ps after              its centre; leaves over 100 um are sized to
+     the ECO's sizing (run 013)                                                0.10 ns at the slow corner
 ===  ==============================================================  ========  ==================================================  ============================
+
+R18 comes from reading the clock-pin slew of runs 010 and 013 (``runs/013-eco.rst``).
 
 R14's own estimate (from run 007's 9.80 mW idle and 66.95 mW full load)
 assumes that the tree above the gates is the only change; the measured idle

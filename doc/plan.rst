@@ -468,19 +468,26 @@ database that tree drew 8.1 mW above the gates against 5.3 mW for one tree
 later than the gate by the depth of its subtree, about 0.5 ns at the slow
 corner, and the ungated registers with them. That is accepted for ungated
 registers inside the block, whose paths the timing repair covers, but not
-for the ungated registers next to the hit, track and PID ports, because the
-port budgets count from the registers' mean. Each group of those gets a short
-chain of delay cells to the gated registers' mean.
+for the ungated registers next to the hit, track and PID ports and the core
+reset synchronizer, because the port budgets count from the registers' mean.
+Each group of those gets a short chain of delay cells to the gated registers'
+mean.
 
 After the tree is built (``flow/clock_buffers.tcl``):
 
+- every tree-buffer net that drives no other tree buffer and whose loads
+  span more than 150 um (half perimeter) is cut into parts of at most
+  150 um, each driven by a copy of the buffer at its centre from the same
+  net. The tree builder leaves a small gated group on one leaf whatever its
+  spread, and the router detours such nets: one of run 010 spanned 886 um,
+  routed 1.64 mm and gave 494 ps of clock-pin slew at the typical corner;
 - every clock net with more than 8 loads is split among copies of its
   driving buffer;
 - every leaf buffer below a gate takes the smallest of ``sg13g2_buf_4``,
   ``buf_8`` and ``buf_16`` that keeps the slew at its loads within 0.15 ns at
   the slow corner (about 0.10 ns at the typical one, against the 0.15 ns
-  limit), since the tree builder gives the leaves of a gated subtree its level
-  buffer;
+  limit), or within 0.10 ns where its loads span more than 100 um, since the
+  tree builder gives the leaves of a gated subtree its level buffer;
 - the SRAM clock pins, which are taken off the clock before the tree is
   built, are each tapped through an ``sg13g2_buf_8`` from the ungated tree
   buffer whose arrival puts them nearest 0.9 ns ahead of the registers' mean.
@@ -519,14 +526,16 @@ and hold by a delay cell in front of each endpoint whose hold slack is under
 the margin, where setup slack allows (``flow/hold_fix.tcl``); the flow's own
 hold repair stalled there on this design. After detailed routing, a timing
 ECO on the routed database (``flow/eco.tcl``) reads sign-off's own
-extraction of that database for the slow and fast corners (``signoff run
+extraction of that database for the slow, typical and fast corners (``signoff run
 --only parasitics``), so that it repairs against the figures that sign-off
 will read. It moves each delay cell more than 40 um from the one pin that it
 drives to that pin (outside the macro where that pin is an SRAM's); it puts
 a buffer on each port that meets logic without one; it sizes each clock-tree
 buffer whose loads see more than 0.20 ns at the slow corner one or two steps
 up (``sg13g2_buf_4`` to ``buf_8`` to ``buf_16``, ``flow/clock_sizing.tcl``),
-in place, so that the extracted wires still hold; it repairs setup to a
+in place, so that the extracted wires still hold; it sizes the driver of
+each net over its capacitance or slew limit to the next stronger cell of its
+family, also in place (``flow/drive_sizing.tcl``); it repairs setup to a
 margin of 0.1 ns by sizing cells and swapping pins only, since a net that it
 created would be in no SPEF and timed with no wire (run 008), then hold
 with the same delay cells as at global route; it legalizes only the new,
@@ -540,6 +549,9 @@ database (limit 0.5 ns), and run 008 passed sign-off's port-skew check.
 The ECO moves no clock buffer: moving them on stale clock parasitics
 unbalanced the trees in run 006. A detailed route of the changed nets alone
 left about 1,600 violations on the untouched wiring, whatever the change.
+
+The ECO's database is the hand-off: the flow's own routed database missed
+hold by 6 ps at one SRAM data pin (run 010), which the ECO cleared (run 013).
 
 Fill uses plain fill cells only, since the kit's decap cells break rule M1.b
 next to routed wires.
