@@ -91,8 +91,11 @@ views-faults:
 # the whole flow, the timing ECO, the sign-off command and the project's own
 # checks on the ECO's database; SIGNOFF_VARIANT=base signs off the flow's
 # routed database instead
+# SIGNOFF_FLAGS passes more options to the sign-off run, such as
+# "--release --record" for a release.
+SIGNOFF_FLAGS ?=
 signoff: $(if $(filter eco,$(SIGNOFF_VARIANT)),eco,final)
-	signoff run signoff/dirc_pid.toml -D variant=$(SIGNOFF_VARIANT) -j $(NUM_CORES); verdict=$$?; \
+	signoff run signoff/dirc_pid.toml -D variant=$(SIGNOFF_VARIANT) -j $(NUM_CORES) $(SIGNOFF_FLAGS); verdict=$$?; \
 	VARIANT=$(SIGNOFF_VARIANT) NUM_CORES=$(NUM_CORES) scripts/own_checks.sh; own=$$?; \
 	exit $$((verdict | own))
 
