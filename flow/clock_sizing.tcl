@@ -78,3 +78,114 @@ proc size_clock_drivers { limit_ns ladder } {
     [format %.3f $worst_after] ns after; $over_after drivers still over $limit_ns ns"
   return $sized
 }
+
+# A clock pin that still sees more than limit_ns behind a driver at the top
+# of the ladder gets a buffer of its own beside it, fed from its net. Such a
+# pin hangs on a long tree net that also drives tree buffers, which the
+# clock-tree step does not split: in the flow of commit f073d4d three
+# register clock pins read 0.18 to 0.35 ns at the typical corner on
+# sign-off's extraction, behind two trunk sg13g2_buf_16 and one level buffer
+# of the lane 3 gated tree. The buffer delays that register's clock by about
+# its own delay, which the setup and hold repairs below then time. The
+# timer keeps the old net's extracted wire and times the new buffer's input
+# without wire delay; sign-off extracts the routed result again.
+proc buffer_slow_clock_pins { limit_ns master prefix } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $limit_ns} {
+      lappend pins $pin
+    }
+  }
+  set index 0
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    set slew [get_property $pin slew_max]
+    set term [$block findITerm $name]
+    if {$term eq "NULL"} {
+      utl::error FLW 943 "no database pin for $name"
+    }
+    lassign [$term getAvgXY] found x y
+    lassign [outside_macro [$term getInst] $x $y] x y
+    insert_buffer -buffer_cell $master -load_pins [list $pin] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name "${prefix}_$index" -net_name "${prefix}_${index}_net"
+    set net [$term getNet]
+    if {$net eq "NULL"} {
+      utl::error FLW 944 "$name lost its clock net"
+    }
+    $net setSigType CLOCK
+    puts [format "clock_sizing: %s at %.3f ns gets %s_%d" $name $slew $prefix $index]
+    incr index
+  }
+  puts "clock_sizing: $index clock pins over $limit_ns ns buffered"
+}
+
+# Clock each gate earlier by one tree level where a port register behind it
+# arrives more than limit_ns after the registers' mean. In the flow of
+# commit f073d4d the last flop of a scan chain, u_table3.read_data[16], sits
+# behind table 3's read-data gate, whose sg13g2_slgcp_1 drove three tree
+# buffers with a 0.43 ns edge at the slow corner; the flop arrived at
+# 2.954 ns against a mean of 2.362 ns, and its scan_out port path missed
+# the 0.5 ns port-skew limit by 0.09 ns. The gate's clock pin moves from
+# the leaf buffer that drives it to that buffer's own input net, which
+# takes the leaf's delay (0.29 ns there) off the gate and its registers.
+proc advance_late_gates { limit_ns } {
+  set block [ord::get_db_block]
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -clock core_clk] {
+    if {![string match "*lgcp*" [get_property [$pin instance] ref_name]]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getName] ni {core_clk cfg_clk}} {
+      lappend ports [string map {[ \\[ ] \\]} [$bterm getName]]
+    }
+  }
+  set moved {}
+  foreach name [dict keys [port_registers $ports]] {
+    set pin [get_pins -quiet "$name/CLK"]
+    if {$pin eq "" || [get_property $pin arrival_max_rise] - $mean <= $limit_ns} {
+      continue
+    }
+    # walk up the tree to the first gate
+    set gate ""
+    set net [[[$block findInst $name] findITerm CLK] getNet]
+    for {set level 0} {$level < 12 && $net ne "NULL"} {incr level} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      if {[string match "*lgcp*" [[$inst getMaster] getName]]} {
+        set gate $inst
+        break
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+    if {$gate eq "" || [dict exists $moved [$gate getName]]} {
+      continue
+    }
+    set clock_term [$gate findITerm CLK]
+    set leaf [[[$clock_term getNet] getFirstOutput] getInst]
+    if {![regexp {^(clkbuf|delaybuf)_} [$leaf getName]]} {
+      continue
+    }
+    set upper [[$leaf findITerm A] getNet]
+    if {[llength [$upper getITerms]] >= 8} {
+      puts "clock_sizing: [$gate getName] stays, [$upper getName] is full"
+      continue
+    }
+    puts [format "clock_sizing: %s at %.3f ns (mean %.3f): gate %s moves from %s to %s" \
+      $name [get_property $pin arrival_max_rise] $mean [$gate getName] \
+      [[$clock_term getNet] getName] [$upper getName]]
+    $clock_term disconnect
+    $clock_term connect $upper
+    dict set moved [$gate getName] 1
+  }
+  puts "clock_sizing: [dict size $moved] gates clocked one level earlier"
+}

@@ -21,7 +21,9 @@ set source_dir $::env(DIRC_ECO_SOURCE)
 # -0.198 ns at sign-off).
 set hold_margin 0.03
 if {[env_var_exists_and_non_empty DIRC_ECO_SPEF_DIR]} {
-  set setup_margin 0.1
+  # 0.1 ns left -0.007 ns at sign-off after the route (flow of f073d4d: the
+  # ECO read +0.104 ns on the extraction before it)
+  set setup_margin 0.2
 } else {
   set setup_margin 0.25
 }
@@ -156,6 +158,11 @@ keep_port_buffers
 # slow corner is about 0.13 ns at the typical one (limit 0.15 ns).
 source [file join [file dirname [info script]] clock_sizing.tcl]
 size_clock_drivers 0.20 {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Port registers late behind a gate, then clock pins still over 0.21 ns at
+# the slow corner (about 0.14 ns at the typical one, limit 0.15 ns).
+source [file join [file dirname [info script]] clock_buffers.tcl]
+advance_late_gates 0.4
+buffer_slow_clock_pins 0.21 sg13g2_buf_4 eco_clkbuf
 report_slack "after clock sizing"
 
 # Drivers over their capacitance or slew limit on the routed wires take the
