@@ -140,13 +140,16 @@ proc advance_late_gates { limit_ns } {
     }
   }
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  # Ports held constant in mode func are left out: scan_en reaches every
+  # flop through buffers, and test_mode the reset bypass.
   set ports {}
   foreach bterm [$block getBTerms] {
-    if {[$bterm getName] ni {core_clk cfg_clk}} {
+    if {[$bterm getName] ni {core_clk cfg_clk scan_en test_mode}} {
       lappend ports [string map {[ \\[ ] \\]} [$bterm getName]]
     }
   }
   set moved {}
+  set kept {}
   foreach name [dict keys [port_registers $ports]] {
     set pin [get_pins -quiet "$name/CLK"]
     if {$pin eq "" || [get_property $pin arrival_max_rise] - $mean <= $limit_ns} {
@@ -167,7 +170,7 @@ proc advance_late_gates { limit_ns } {
       }
       set net [[$inst findITerm A] getNet]
     }
-    if {$gate eq "" || [dict exists $moved [$gate getName]]} {
+    if {$gate eq "" || [dict exists $moved [$gate getName]] || [dict exists $kept [$gate getName]]} {
       continue
     }
     set clock_term [$gate findITerm CLK]
@@ -178,6 +181,7 @@ proc advance_late_gates { limit_ns } {
     set upper [[$leaf findITerm A] getNet]
     if {[llength [$upper getITerms]] >= 8} {
       puts "clock_sizing: [$gate getName] stays, [$upper getName] is full"
+      dict set kept [$gate getName] 1
       continue
     }
     puts [format "clock_sizing: %s at %.3f ns (mean %.3f): gate %s moves from %s to %s" \

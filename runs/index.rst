@@ -20,6 +20,8 @@ run  stage reached                  commit   WNS (ns)              TNS (ns)    h
 009  clock-tree probes, a run       79e9dc5  -0.16 (CTS)           --          +0.05 (CTS)   --        --          --
      stopped in detailed route
 010  routed, GDS, sign-off run      33824e0  +0.017 (c)            0.000 (c)   -0.006 (c)    0         0           1,560,707
+013  timing ECO on run 010, signed  40bd632  +0.029 (c)            0.000 (c)   +0.028 (c)    --        0           1,561,988
+014  make signoff, clean clone      f073d4d  -0.007 (c)            -0.007 (c)  +0.021 (c)    0         0           1,570,184
 ===  =============================  =======  ====================  ==========  ============  ========  ==========  ===============
 
 (a) before the clock tree, at the SRAM inputs. (b) trial global route. The DRC
@@ -37,6 +39,9 @@ patches (``runs/008-eco.rst``).
 
 ``runs/signoff.csv`` holds the main figures of the last recorded whole sign-off run;
 it is written by ``signoff run signoff/dirc_pid.toml --record`` (run 010).
+
+``runs/013-eco.rst`` and ``runs/014-clean.rst`` record the ECO's sign-off
+runs; neither was recorded with ``--record``.
 
 ``runs/011-views.rst`` records the hand-off views and the three power results
 built from run 010's database.

@@ -14,33 +14,32 @@ exactly 44 cycles after the close. The block is built for IHP SG13G2 at
 ## Status
 
 The design is **not signed off**. Release 1.0 is the routed database of run
-010 (flow of commit 33824e0), with four small misses open. The whole run of
-`signoff run signoff/dirc_pid.toml -D variant=base --record` on it passed 26
-checks; slack, clocks and electrical are open, each with its figure and cause
-in `signoff/pending` and `runs/010-route.rst`:
+010 (flow of commit 33824e0, see below). The best routed result since is run
+014: `make signoff` from a clean clone of commit f073d4d (153 minutes on 12
+threads), whose sign-off run of the timing ECO's database passed 27 checks
+and failed two, listed in `signoff/pending` with their causes in
+`runs/014-clean.rst`:
 
-- hold at one SRAM data pin (table 0, `A_DIN[39]`), -0.006 ns at the fast
-  corner, 1 of 20,848 endpoints; setup is met at every corner (+0.017 ns at
-  the slow one);
-- clock-pin slew at the typical corner, up to 494 ps against 150 ps on 173
-  of 9,957 pins, behind nine tree buffers whose routed nets span 270 to
-  480 um;
-- port skew of the two core reset synchronizer registers, 0.620 ns before the
-  registers' mean against 0.5 ns at the slow corner;
-- capacitance at one buffer output, 662.5 fF against 600 fF at the slow corner.
+- slack: setup -0.007 ns at the slow corner on one queue entry-counter gate
+  enable (1 of 20,852 endpoints); hold met at every corner (+0.021 ns worst);
+- clocks: port skew 0.591 ns against 0.5 ns at the slow corner on the last
+  flop of scan chain 1, behind table 3's read-data gate; clock-pin slew
+  292 ps against 150 ps at the typical corner on 3 of 9,957 pins (run 010:
+  494 ps on 173 pins).
 
-Each is a repair by cell sizing or one delay cell on the routed database,
-which the timing ECO (`make eco`, `SIGNOFF_VARIANT=eco`) does. The ECO was
-run on run 010's database (scripts of commit f4f3364): it sized 40 clock-tree
-buffers (26 drivers still over 0.20 ns at the slow corner), repaired setup to
-+0.112 ns and put 20 hold cells in, and routed clean. A sign-off run of its
-database was stopped after 17 checks for lack of time: slack passed at every
-corner in both modes, and the capacitance miss stayed (669.4 fF); clocks,
-DRC and LVS were not read. It is therefore not the hand-off, and its figures
-are not recorded in `runs/`. The project's own checks passed all six on run 010, the power
-ratios included. The RTL, reference model and testbench are complete at full
-size, and the testbench passes all ten runs with full coverage and the mutant
-bars.
+Capacitance, DRC, LVS, IR drop (1.23%) and the project's own checks (6 of 6)
+passed there. Commit 9368b2f adds three ECO steps for what is left (a gate
+clocked one level earlier where a port register behind it is late, a buffer
+at each clock pin still over 0.21 ns at the slow corner, a setup margin of
+0.2 ns); they have not been through a sign-off run, and `make signoff` from a
+clean checkout of that commit has not been run. Run 014 was not recorded
+with `--record`; `runs/signoff.csv` still holds run 010. The timing ECO's
+database is the hand-off from commit f073d4d on (`SIGNOFF_VARIANT=eco` is
+the default), since the flow's own routed database missed hold at one SRAM
+pin (run 010) and the ECO met it (runs 013 and 014).
+
+The RTL, reference model and testbench are complete at full size, and the
+testbench passes all ten runs with full coverage and the mutant bars.
 
 What changed since run 007 (runs 009 and 010):
 
@@ -58,7 +57,8 @@ What changed since run 007 (runs 009 and 010):
 
 ## Targets and results
 
-Figures come from the runs in `runs/index.rst`. Sign-off figures are from the
+Figures come from the runs in `runs/index.rst`. The table gives release
+1.0's figures; run 014's are in `runs/014-clean.rst`. Sign-off figures are from the
 whole sign-off run on the run 010 database (commit 33824e0), whose main
 figures are in `runs/signoff.csv`; the power ratios come from
 `scripts/power_ratios.py`, which runs `signoff`'s power check on the three
@@ -146,10 +146,10 @@ insertion and skew, and the power ratios).
 | `make ci` | the test command: lock, design and bench checks with mutants and coverage, the flow through global placement with its stage checks, the early constraint check and the floorplan check |
 | `make place` | synthesis, floorplan, scan swap, power grid and global placement |
 | `make final` | the rest of the flow to the routed database and GDS |
-| `make eco` | the timing ECO on the routed database (clock-tree sizing, setup and hold repair on sign-off's extraction, then a detailed route of every signal net) |
+| `make eco` | the timing ECO on the routed database (clock-tree sizing, late gates clocked earlier, slow clock pins buffered, drivers over their limits sized, setup and hold repair on sign-off's extraction, then a detailed route of every signal net) |
 | `make views` | the hand-off views of the signed-off database under `build/views`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, the final netlist, standalone SDC for `func` and `shift`, and the power reports for full load, idle and 25% hits; then `scripts/check_views.py`, which holds them against the database and flat timing |
 | `make views-faults` | damaged copies of the built views, each of which the views check must fail |
-| `make signoff` | the whole flow from a clean checkout, `signoff run signoff/dirc_pid.toml` and the project's own checks on the routed database; `SIGNOFF_VARIANT=eco` runs the timing ECO first and signs off its database |
+| `make signoff` | the whole flow from a clean checkout, the timing ECO, `signoff run signoff/dirc_pid.toml` and the project's own checks on the ECO's database; `SIGNOFF_VARIANT=base` signs off the flow's routed database instead, and `SIGNOFF_FLAGS="--release --record"` passes options to the sign-off run |
 | `python3 model/make_cases.py` | regenerates the bench cases in `tests/cases` |
 
 ## Documents
