@@ -62,7 +62,7 @@ Causes of what is left:
 - Clock-pin slew: three pins hang directly on long trunk or level nets that
   also drive tree buffers, which the split leaves alone.
 
-Commit 9368b2f adds to the ECO: a gate whose port register arrives more than
+Commits 9368b2f and f65b3b5 add to the ECO: a gate whose port register arrives more than
 0.4 ns after the mean is clocked from one tree level higher
 (``advance_late_gates``), a clock pin still over 0.21 ns at the slow corner
 gets a buffer beside it (``buffer_slow_clock_pins``), and the setup margin

@@ -110,7 +110,7 @@ for `func` and `shift`, and the power reports of the three workloads. On run
 `make views-faults` showed the check failing on each damaged copy.
 
 **Release 1.0** is marked at the commit that adds this paragraph. Its
-database is run 010 of commit 33824e0's flow, not signed off, with the open items above. It was not produced by `make signoff`
+database is run 010 of commit 33824e0's flow, not signed off, with the open items of `runs/010-route.rst`. It was not produced by `make signoff`
 from a clean checkout: the flow ran from the placed database of the same
 synthesis, floorplan and placement inputs, and the sign-off run read its
 database. `signoff run --release` was not run, since it admits nothing open.
