@@ -102,7 +102,9 @@ proc buffer_slow_clock_pins { limit_ns master prefix } {
   foreach pin $pins {
     set name [get_full_name $pin]
     set slew [get_property $pin slew_max]
-    set term [$block findITerm $name]
+    # The database keeps the escapes of bracketed names, which the timer's
+    # names drop, so the pin is mapped, not looked up by name.
+    set term [sta::sta_to_db_pin $pin]
     if {$term eq "NULL"} {
       utl::error FLW 943 "no database pin for $name"
     }

@@ -54,13 +54,19 @@ proc size_limit_violators { report_file rounds } {
         continue
       }
       foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-        dict set drivers [get_full_name [$driver instance]] 1
+        # mapped, not looked up by name: the database keeps the escapes of
+        # bracketed names, which the timer's names drop
+        set inst [sta::sta_to_db_inst [$driver instance]]
+        if {$inst eq "NULL"} {
+          utl::error FLW 945 "no database instance for [get_full_name $driver]"
+        }
+        dict set drivers [$inst getName] $inst
       }
     }
     set count 0
     foreach name [dict keys $drivers] {
-      set inst [$block findInst $name]
-      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+      set inst [dict get $drivers $name]
+      if {[[$inst getMaster] isBlock]} {
         continue
       }
       set master [stronger_master [[$inst getMaster] getName]]
