@@ -535,9 +535,12 @@ buffer whose loads see more than 0.20 ns at the slow corner one or two steps
 up (``sg13g2_buf_4`` to ``buf_8`` to ``buf_16``, ``flow/clock_sizing.tcl``),
 in place, so that the extracted wires still hold; it sizes the driver of
 each net over its capacitance or slew limit to the next stronger cell of its
-family, also in place (``flow/drive_sizing.tcl``); it repairs setup to a
-margin of 0.1 ns by sizing cells and swapping pins only, since a net that it
-created would be in no SPEF and timed with no wire (run 008), then hold
+family, also in place (``flow/drive_sizing.tcl``); it clocks a gate from one tree level higher where a
+port register behind it arrives more than 0.4 ns after the registers' mean,
+and puts a buffer beside each register clock pin still over 0.21 ns at the
+slow corner (``flow/clock_sizing.tcl``); it repairs setup to a margin of
+0.2 ns by sizing cells and swapping pins only, since a net that it created
+would be in no SPEF and timed with no wire (run 008), then hold
 with the same delay cells as at global route; it legalizes only the new,
 moved and resized cells, routes every signal net again in detail from an
 incremental global route, and repeats antenna repair up to three rounds.
@@ -550,8 +553,20 @@ The ECO moves no clock buffer: moving them on stale clock parasitics
 unbalanced the trees in run 006. A detailed route of the changed nets alone
 left about 1,600 violations on the untouched wiring, whatever the change.
 
-The ECO's database is the hand-off: the flow's own routed database missed
-hold by 6 ps at one SRAM data pin (run 010), which the ECO cleared (run 013).
+The ECO runs twice (``make eco`` and ``make eco2``). A moved gate and a new
+clock-pin buffer have no extracted wiring until they are routed, so the
+first round times them without it: in run 015 it repaired setup to
++0.139 ns and sign-off read -0.057 ns after its route, at a lane register
+behind a gate that it had clocked one level earlier. The second round reads
+sign-off's extraction of the first round's database and repairs on the
+routed clock and signal wiring. Its clock steps run again; in run 015 they
+moved three gates once more, so the second round's own moves are again
+timed without their wiring (a weakness: the steps are not limited to the
+first round).
+
+The second round's database is the hand-off: the flow's own routed database
+missed hold by 6 ps at one SRAM data pin (run 010), which the ECO cleared
+(run 013), and the first round's missed setup (run 015).
 
 Fill uses plain fill cells only, since the kit's decap cells break rule M1.b
 next to routed wires.
