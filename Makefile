@@ -115,7 +115,7 @@ views-faults:
 # checks on the second ECO round's database; SIGNOFF_VARIANT=eco or base
 # signs off the first round's or the flow's routed database instead
 # SIGNOFF_FLAGS passes more options to the sign-off run, such as
-# "--release --record" for a release.
+# --record, or --release in a run of its own (sign-off refuses both together).
 SIGNOFF_FLAGS ?=
 signoff: $(VARIANT_TARGET)
 	signoff run signoff/dirc_pid.toml -D variant=$(SIGNOFF_VARIANT) -j $(NUM_CORES) $(SIGNOFF_FLAGS); verdict=$$?; \

@@ -101,6 +101,12 @@ R18  a small gated group's registers lie hundreds of micrometres     serious   t
 
 R18 comes from reading the clock-pin slew of runs 010 and 013 (``runs/013-eco.rst``).
 
+Run 015 (``runs/015-clean.rst``) met the budgets that R16 to R18 name, at
+sign-off on the second ECO round's database: setup +0.108 ns, the worst
+endpoint a queue address-gate enable (R16, with the change left undone: the
+ECO's setup repair covers it); port skew 0.387 ns at the slow corner (R17);
+clock-pin slew 133 ps at the typical corner, no pin over (R18).
+
 R14's own estimate (from run 007's 9.80 mW idle and 66.95 mW full load)
 assumes that the tree above the gates is the only change; the measured idle
 ratio of run 010 settles it. With one tree the ungated registers that are not

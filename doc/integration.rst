@@ -16,7 +16,7 @@ name their run, as listed in the run table (Runs).
 Outline and placement
 ---------------------
 
-The block is a rectangle of 2,648.64 by 1,664.46 um (4.409 mm2, run 010), with
+The block is a rectangle of 2,648.64 by 1,664.46 um (4.409 mm2, run 015), with
 its long side west to east. Its cells and SRAMs stay at least 10.08 um inside
 the outline, and its pins lie on the outline itself. That margin serves as the
 block's halo, so your cells and wires can come up to the outline. Leave room
@@ -147,26 +147,27 @@ halfway between the ``VDD`` straps. Connect each crossing of a strap with a
 stripe of the same net.
 
 The static IR drop inside the block must stay within 3% of the supply on each
-rail, counted from the strap crossings to the cell and SRAM pins. Run 010
-measured 1.75% on ``VSS`` and 1.25% on ``VDD`` at full-load power, fed at the
+rail, counted from the strap crossings to the cell and SRAM pins. Run 015
+measured 0.82% on ``VSS`` and 1.20% on ``VDD`` at full-load power, fed at the
 chip strap crossings of each net, with
 the ``VDD`` straps from 50 um above the core's south edge. The analysis takes
 each crossing as an ideal source. The chip's drop from its bumps to the
 crossings therefore comes on top of the block's, and your grid must keep it
 within the chip's share of the supply budget.
 
-The power of one copy in run 010, from sign-off's power check on the
+The power of one copy in run 015, from sign-off's power check on the
 testbench's workloads at the typical corner, is as follows.
 
 ========================================  ==============  ===========
 workload                                  standard cells  whole block
 ========================================  ==============  ===========
-full load, one hit per cycle              65.74 mW        127.27 mW
-idle, configured with no traffic          8.61 mW         8.61 mW
-25% hit occupancy, one hit in 4 cycles    24.50 mW        28.53 mW
+full load, one hit per cycle              66.20 mW        127.73 mW
+idle, configured with no traffic          8.56 mW         8.56 mW
+25% hit occupancy, one hit in 4 cycles    24.60 mW        28.62 mW
 ========================================  ==============  ===========
 
-The SRAMs take 61.54 mW at full load and the clock trees 18.65 mW (run 010).
+The SRAMs take 61.53 mW at full load (an estimate from the kit's Liberty
+views) and the clock trees 18.77 mW (run 015).
 ``make views`` writes one report per workload next to the views.
 
 Clocks
@@ -191,26 +192,27 @@ Insertion delay
 ~~~~~~~~~~~~~~~
 
 The mean clock arrival at the block's registers, from sign-off's extraction
-of run 010, is as follows. The timing views carry the same latency.
+of run 015, is as follows. The timing views carry the same latency.
 
 ============  =======  =========
 clock         corner   mean (ns)
 ============  =======  =========
-``core_clk``  slow     2.370
-``core_clk``  typical  1.497
-``core_clk``  fast     1.008
-``cfg_clk``   slow     0.718
-``cfg_clk``   typical  0.449
-``cfg_clk``   fast     0.298
+``core_clk``  slow     2.342
+``core_clk``  typical  1.475
+``core_clk``  fast     0.990
+``cfg_clk``   slow     0.715
+``cfg_clk``   typical  0.447
+``cfg_clk``   fast     0.297
 ============  =======  =========
 
-Inside the block the ``core_clk`` registers spread from 1.52 to 3.34 ns at
-the slow corner (5% to 95% within 2.10 to 2.86 ns, run 010, the project's
-clock check on the flow's parasitics). The SRAM clock pins are tapped 0.58 to
-0.96 ns ahead of the registers' mean on purpose. The spread lies inside the
-block and does not concern your tree. The port registers lie within 0.5 ns
-of the mean at every corner except the two core reset synchronizer
-registers, 0.62 ns early at the slow corner (see the open items below).
+Inside the block the ``core_clk`` registers spread from 1.53 to 3.04 ns at
+the slow corner (5% to 95% within 2.10 to 2.76 ns, run 015, the project's
+clock check on the flow's parasitics). The SRAM clock pins are tapped about
+0.9 ns ahead of the registers' mean on purpose (0.58 to 0.96 ns in run 010;
+not measured again since). The spread lies inside the block and does not
+concern your tree. The port registers lie within 0.5 ns of the mean at every
+corner (0.387 ns worst, table 3's read-data registers at the slow corner,
+run 015).
 
 Port timing
 -----------
@@ -255,7 +257,7 @@ The timing views are written from constraints without the driver, so your
 timing reads each port with its real slew and load. Still drive each input at
 least as strongly as an ``sg13g2_buf_4`` and load each output with at most
 20 fF, because the block's slew and capacitance checks were made with these
-assumptions. Each port has a buffer at its pin (run 010).
+assumptions. Each port has a buffer at its pin (run 015).
 
 Paths between the two clocks inside the block are bounded to 8.333 ns in
 ``func`` and 40 ns in ``shift`` and are not checked for hold, because they pass
@@ -329,7 +331,7 @@ Every flip-flop is a scan flop. Each copy has 16 chains, separate per clock
 domain, from ``scan_in[i]`` to ``scan_out[i]``.
 
 =============  ============  =========================================  ==================
-chains         clock         ports                                      flops (run 010)
+chains         clock         ports                                      flops (run 015)
 =============  ============  =========================================  ==================
 0 to 13        ``core_clk``  ``scan_in[0..13]``, ``scan_out[0..13]``    658 each
 14             ``core_clk``  ``scan_in[14]``, ``scan_out[14]``          651
@@ -337,7 +339,7 @@ chains         clock         ports                                      flops (r
 =============  ============  =========================================  ==================
 
 The chains are stitched after global placement. The ``core_clk`` flops are cut
-into 15 chains of equal length, rounded up (658 in run 010), and chain 14 takes
+into 15 chains of equal length, rounded up (658 in run 015), and chain 14 takes
 the rest. Another layout can give slightly different lengths, which the final
 netlist shows. Each chain snakes north and south through a vertical strip of
 the core, so both of its ends lie near the south edge. A synchronizer's first
@@ -354,7 +356,7 @@ pin               ``func``        ``shift``
 ``cfg_clk``       30 MHz          25 MHz
 ================  ==============  =================================================
 
-The shift of all 16 chains was simulated on the routed netlist of run 010. The
+The shift of all 16 chains was simulated on the routed netlist of run 015. The
 SRAMs are not in the chains, and their built-in self-test pins are tied
 inactive inside the block.
 
@@ -387,20 +389,16 @@ fast view the slow corner's clock-to-output delays.
 Open items and checks left to the chip
 --------------------------------------
 
-These items were not met or not checked at the block's level. The open
-figures are those of run 010 and are kept in the sign-off pending list.
+These items were not checked at the block's level. Every sign-off item
+was met in run 015, which left nothing in the sign-off pending list.
 
 ==============================  =======  =============================================================================================
 item                            run      state
 ==============================  =======  =============================================================================================
-hold                            run 010  -0.006 ns at the fast corner in both modes, one endpoint (table 0's ``A_DIN[39]``); setup is met at every corner
-clock-pin slew                  run 010  494 ps against 150 ps at the typical corner, 173 of 9,957 pins, behind nine tree buffers
-port skew                       run 010  the two core reset synchronizer registers 0.620 ns before the mean against 0.5 ns at the slow corner
-capacitance                     run 010  one buffer output at 662.5 fF against 600 fF at the slow corner
-SRAM contents                   run 010  the kit's black boxes in LVS and extraction, so their insides were not checked
-DRC                             run 010  the kit's deck of 590 rules is clean; density is not checked
-density and metal fill          run 010  not checked and not inserted, so both are left to the chip. The block holds plain filler cells only, because the kit's decap cells break rule M1.b next to routed wires.
-IR drop                         run 010  static drop only, with the straps placed as in section Power. Other strap positions at the same pitch were not analyzed.
+SRAM contents                   run 015  the kit's black boxes in LVS and extraction, so their insides were not checked
+DRC                             run 015  the kit's deck is clean; density is not checked
+density and metal fill          run 015  not checked and not inserted, so both are left to the chip. The block holds plain filler cells only, because the kit's decap cells break rule M1.b next to routed wires.
+IR drop                         run 015  static drop only, with the straps placed as in section Power. Other strap positions at the same pitch were not analyzed.
 scan capture                    --       not a timed mode. Only shift is constrained and simulated.
 SRAM self-test                  --       not available, because the self-test pins are tied inactive
 ==============================  =======  =============================================================================================

@@ -22,6 +22,8 @@ run  stage reached                  commit   WNS (ns)              TNS (ns)    h
 010  routed, GDS, sign-off run      33824e0  +0.017 (c)            0.000 (c)   -0.006 (c)    0         0           1,560,707
 013  timing ECO on run 010, signed  40bd632  +0.029 (c)            0.000 (c)   +0.028 (c)    --        0           1,561,988
 014  make signoff, clean clone      f073d4d  -0.007 (c)            -0.007 (c)  +0.021 (c)    0         0           1,570,184
+015  make signoff, clean clone,     19aa1b2  +0.108 (c)            0.000 (c)   +0.015 (c)    0         0           1,575,282
+     two ECO rounds; signed off
 ===  =============================  =======  ====================  ==========  ============  ========  ==========  ===============
 
 (a) before the clock tree, at the SRAM inputs. (b) trial global route. The DRC
@@ -38,10 +40,11 @@ patches (``runs/008-eco.rst``).
 
 
 ``runs/signoff.csv`` holds the main figures of the last recorded whole sign-off run;
-it is written by ``signoff run signoff/dirc_pid.toml --record`` (run 010).
+it is written by ``signoff run signoff/dirc_pid.toml --record`` (run 015, the
+second ECO round's database, commit 2654f47).
 
-``runs/013-eco.rst`` and ``runs/014-clean.rst`` record the ECO's sign-off
-runs; neither was recorded with ``--record``.
+``runs/013-eco.rst``, ``runs/014-clean.rst`` and ``runs/015-clean.rst`` record
+the ECO's sign-off runs; run 015 was recorded with ``--record``.
 
 ``runs/011-views.rst`` records the hand-off views and the three power results
-built from run 010's database.
+built from run 010's database; ``runs/015-clean.rst`` those of run 015's.

@@ -9,85 +9,86 @@ closes, the engine sends the four window counts and the best hypothesis east,
 exactly 44 cycles after the close. The block is built for IHP SG13G2 at
 120 MHz with eight track slots.
 
-![routed layout, run 010](runs/010-route.png)
+![routed layout, run 015](runs/015-route.png)
 
 ## Status
 
-The design is **not signed off**. Release 1.0 is the routed database of run
-010 (flow of commit 33824e0, see below). The best routed result since is run
-014: `make signoff` from a clean clone of commit f073d4d (153 minutes on 12
-threads), whose sign-off run of the timing ECO's database passed 27 checks
-and failed two, listed in `signoff/pending` with their causes in
-`runs/014-clean.rst`:
+`dirc_pid` is **signed off** on run 015. The clean clone
+ran `make signoff`: the flow, two rounds of the timing ECO and the sign-off
+run. Every check's items passed, and the only failures were two rows left
+in `signoff/pending` from run 014 that nothing failed under any more. The
+rows were removed in commit 2654f47, and `signoff run --record` on the same
+database gave SIGNOFF PASS and wrote `runs/signoff.csv`
+(`runs/015-clean.rst`, "Release"). Own checks passed 6 of 6; `make views`
+built every view and the three power reports, and their check passed 65 of
+65 items.
 
-- slack: setup -0.007 ns at the slow corner on one queue entry-counter gate
-  enable (1 of 20,852 endpoints); hold met at every corner (+0.021 ns worst);
-- clocks: port skew 0.591 ns against 0.5 ns at the slow corner on the last
-  flop of scan chain 1, behind table 3's read-data gate; clock-pin slew
-  292 ps against 150 ps at the typical corner on 3 of 9,957 pins (run 010:
-  494 ps on 173 pins).
+How run 015 was made, exactly: a clean clone of commit c97247f ran the
+flow to the routed database, whose ECO stopped on a name lookup
+(FLW-0943). The same clone, pulled to b723799 and then to 19aa1b2, ran
+`make signoff` again each time; the stage stamps kept every stage whose
+inputs were unchanged. A second clean clone of b723799 built the first ECO
+round from an empty build folder to a byte-identical database. The figures
+below come from the database of commit 19aa1b2's flow (second ECO round),
+signed off at commit 2654f47.
 
-Capacitance, DRC, LVS, IR drop (1.23%) and the project's own checks (6 of 6)
-passed there. Commit 9368b2f adds three ECO steps for what is left (a gate
-clocked one level earlier where a port register behind it is late, a buffer
-at each clock pin still over 0.21 ns at the slow corner, a setup margin of
-0.2 ns); they have not been through a sign-off run, and `make signoff` from a
-clean checkout of that commit has not been run. Run 014 was not recorded
-with `--record`; `runs/signoff.csv` still holds run 010. The timing ECO's
-database is the hand-off from commit f073d4d on (`SIGNOFF_VARIANT=eco` is
-the default), since the flow's own routed database missed hold at one SRAM
-pin (run 010) and the ECO met it (runs 013 and 014).
+What is open:
+
+- The sign-off run was recorded from the main checkout with `--record`.
+  `--release` was run on its own after that (`runs/015-clean.rst`,
+  "Release"), not as part of `make signoff` in a clean clone.
+- In a clone, with no locked limits beside it, sign-off gives the lock
+  check as not applicable; it ran and passed in the main checkout's record
+  run.
+- The ECO's clock steps (late gates clocked one level earlier, clock-pin
+  buffers) run in both rounds. In run 015 the second round moved three gates
+  again, timed without their wiring; setup still passed with +0.108 ns.
 
 The RTL, reference model and testbench are complete at full size, and the
 testbench passes all ten runs with full coverage and the mutant bars.
 
-What changed since run 007 (runs 009 and 010):
+What changed since run 010 (runs 013 to 015):
 
-- The `core_clk` tree is one tree for the clock gates and the ungated
-  registers, `sg13g2_buf_16` every 250 um on the trunk, with the SRAM clock
-  pins tapped about 0.9 ns ahead of the registers and the leaves sized to
-  their slew (`flow/clock_buffers.tcl`). Insertion fell from 4.89 to 2.37 ns
-  at the slow corner, the hold buffers after the tree from 2,182 to 546, and
-  the idle power ratio from 14.6% to 13.1%.
-- The flow repairs at the slow, typical and fast corners.
-- The configuration port's request synchronizers and edge detector take the
-  retimed reset (review finding S7), the one RTL change after the freeze.
-- The core keeps the frozen outline (2,628.48 x 1,644.30 um, 53.8% at the
-  floorplan), held by `DIRC_CORE_SIZE`.
+- Clock tree: tree-buffer nets that drive no other tree buffer and span
+  more than 150 um are cut into parts, and leaves over 100 um are sized to
+  0.10 ns. The ungated-register delay covers the core reset synchronizer.
+  Clock-pin slew fell from 494 ps (173 pins) to 133 ps.
+- Timing ECO, twice, on sign-off's extraction (`flow/eco.tcl`): clock-tree
+  buffers sized; gates clocked one level earlier where a port register
+  behind them is late; buffers at clock pins still over 0.21 ns at the slow
+  corner; drivers over their limits sized; setup to a 0.2 ns margin; hold
+  cells; then a detailed route of every signal net.
 
 ## Targets and results
 
-Figures come from the runs in `runs/index.rst`. The table gives release
-1.0's figures; run 014's are in `runs/014-clean.rst`. Sign-off figures are from the
-whole sign-off run on the run 010 database (commit 33824e0), whose main
-figures are in `runs/signoff.csv`; the power ratios come from
-`scripts/power_ratios.py`, which runs `signoff`'s power check on the three
-testbench workloads of the same database. Bench figures come from the same
-sign-off run.
+Sign-off figures come from the record run of run 015 (database of commit
+19aa1b2's flow, second ECO round; `runs/signoff.csv`, `runs/015-clean.rst`).
+The power figures come from `make views` on the same database. Bench
+figures come from the same sign-off run.
 
 | target | requirement | measured | run | status |
 |---|---|---|---|---|
-| core clock | 120 MHz (8.333 ns), slow corner, 5% OCV, 250 ps | setup +0.017 ns in mode func (extracted, maximum RC); +2.62 ns typical, +3.11 ns fast | 010 | met |
-| hold | every corner, both modes | -0.006 ns at the fast corner, 1 endpoint; +0.015 ns typical, +0.033 ns slow | 010 | missed |
-| register-port clock | 30 MHz | no violating path | 010 | met |
-| slew, capacitance, fanout | Liberty's and the SDC's; a buffer at each port | one pin at 662.5 fF against 600 fF; slew and fanout met; a buffer at each port | 010 | missed |
-| clock-pin slew | 150 ps at typical | 494 ps, 173 of 9,957 pins over | 010 | missed |
-| port-register skew | 2% of the period or 300 ps (500 ps with macros) | 0.620 ns at the slow corner, 2 of 253 port registers over (the reset synchronizer); 0.39 ns typical, 0.26 ns fast | 010 | missed |
+| core clock | 120 MHz (8.333 ns), slow corner, 5% OCV, 250 ps | setup +0.108 ns in mode func (extracted, maximum RC); +2.61 ns typical, +3.11 ns fast | 015 | met |
+| hold | every corner, both modes | +0.015 ns at the fast corner, +0.062 ns typical, +0.130 ns slow | 015 | met |
+| register-port clock | 30 MHz | no violating path | 015 | met |
+| slew, capacitance, fanout | Liberty's and the SDC's; a buffer at each port | no pin over at any corner; a buffer at each port | 015 | met |
+| clock-pin slew | 150 ps at typical | 133.2 ps, no pin over | 015 | met |
+| port-register skew | 2% of the period or 300 ps (500 ps with macros) | 0.387 ns at the slow corner (table 3's read data), 0.257 ns typical, 0.174 ns fast | 015 | met |
 | throughput | 1 hit per cycle at the rated load | `hits_per_cycle` 1.0, `increments_per_hypothesis` 1.0 | bench `workload` | met |
 | dropped increments at the rated load | 0 | `dropped_increments` 0 | bench `workload` | met |
 | close-to-PID latency | fixed, at most 64 cycles | 44 cycles in every run, spread 0 | bench, all runs | met |
-| logic cells | about 32,000 (locked limit 149,000) | 78,647 | 010 | over the estimate, within the limit; see below |
-| outline | 1.6:1 at 53%; die at most 4,409,000 um2 | 2,628.48 x 1,644.30 um core, 53.8% at the floorplan; die 4,408,555 um2 | 010 | met |
-| flops behind clock gates | at least 90% | 95.7% | 010 | met |
-| scan chains | per domain, about 700 at most | 14 chains of 658 and one of 651 on core_clk, one of 94 on cfg_clk, shift simulated on the routed netlist | 010 | met |
-| coverage | 90% lines and branches | 100% (704 of 704) and 100% (217 of 217) | 010 | met |
-| mutants | 85% of all, 70% of control | 30 of 30, 19 of 20 | 010 | met |
-| routing and antennas | clean | no router violation, open or short; no antenna violation | 010 | met |
-| DRC, LVS | clean | the kit's deck (590 rules) clean; LVS clean, the SRAMs as the kit's black boxes | 010 | met |
-| IR drop | 3% per rail | 1.75% (VSS) and 1.25% (VDD) at full-load power, fed at the chip strap crossings | 010 | met |
-| idle power | at most 15% of full load | 13.1% (8.61 mW of standard-cell power against 65.74 mW) | 010 | met |
-| 25% load power | at most 45% of full load | 37.3% (24.50 mW) | 010 | met |
-| full-load power | reported | 127.27 mW total, 61.54 mW SRAMs, 18.65 mW clock tree, typical corner | 010 | reported |
+| logic cells | about 32,000 (locked limit 149,000) | 78,647 | 015 | over the estimate, within the limit; see below |
+| outline | 1.6:1 at 53%; die at most 4,409,000 um2 | 2,628.48 x 1,640.52 um core; die 4,408,555 um2 | 015 | met |
+| flops behind clock gates | at least 90% | 95.7% (9,526 of 9,957) | 015 | met |
+| scan chains | per domain, about 700 at most | 14 chains of 658 and one of 651 on core_clk, one of 94 on cfg_clk, shift simulated on the routed netlist | 015 | met |
+| coverage | 90% lines and branches | 100% and 100% | 015 | met |
+| mutants | 85% of all, 70% of control | 100%, 95% of control | 015 | met |
+| routing and antennas | clean | no router violation, open or short; no antenna violation | 015 | met |
+| DRC, LVS | clean | the kit's deck clean; LVS clean, the SRAMs as the kit's black boxes | 015 | met |
+| IR drop | 3% per rail | 1.20% (VDD) and 0.82% (VSS) at full-load power, fed at the chip strap crossings | 015 | met |
+| idle power | at most 15% of full load | 12.9% (8.56 mW of standard-cell power against 66.20 mW) | 015 | met |
+| 25% load power | at most 45% of full load | 37.2% (24.60 mW) | 015 | met |
+| full-load power | reported | 127.73 mW total, 61.53 mW SRAMs (an estimate from the kit's views), 18.77 mW clock tree, typical corner | 015 | reported |
 
 The logic cell count is over twice the requirements' early estimate of about
 32,000. The four coalescing queues and the four lanes hold most of the logic
@@ -106,14 +107,15 @@ for review finding S7 (commits e946cee and 6a9ce9f); the freeze stands at
 to `build/views` (they are generated, not committed): GDS, LEF, Liberty and
 SPEF at the slow, typical and fast corners, the final netlist, standalone SDC
 for `func` and `shift`, and the power reports of the three workloads. On run
-010 its check passed 65 items (`runs/011-views.rst`), and
-`make views-faults` showed the check failing on each damaged copy.
+015's database, in the clone that ran `make signoff`, its check passed 65 of
+65 items, and `make views-faults` caught 9 of 9 damaged copies
+(`runs/015-clean.rst`).
 
-**Release 1.0** is marked at the commit that adds this paragraph. Its
-database is run 010 of commit 33824e0's flow, not signed off, with the open items of `runs/010-route.rst`. It was not produced by `make signoff`
-from a clean checkout: the flow ran from the placed database of the same
-synthesis, floorplan and placement inputs, and the sign-off run read its
-database. `signoff run --release` was not run, since it admits nothing open.
+**Release 1.1** is the signed-off database of run 015 (flow of commit
+19aa1b2, second ECO round), marked at the commit that adds this paragraph;
+see "Status" for how it was built and `runs/015-clean.rst`, "Release", for
+the release run. Release 1.0 stays as marked before: run 010 of commit
+33824e0's flow, not signed off, with the open items of `runs/010-route.rst`.
 
 The design is one flat level, so the flat timing of the hierarchy is the
 level's own timing from `signoff`.
@@ -147,9 +149,10 @@ insertion and skew, and the power ratios).
 | `make place` | synthesis, floorplan, scan swap, power grid and global placement |
 | `make final` | the rest of the flow to the routed database and GDS |
 | `make eco` | the timing ECO on the routed database (clock-tree sizing, late gates clocked earlier, slow clock pins buffered, drivers over their limits sized, setup and hold repair on sign-off's extraction, then a detailed route of every signal net) |
+| `make eco2` | the same ECO a second time, on sign-off's extraction of the first round's database; its database is signed off and handed off |
 | `make views` | the hand-off views of the signed-off database under `build/views`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, the final netlist, standalone SDC for `func` and `shift`, and the power reports for full load, idle and 25% hits; then `scripts/check_views.py`, which holds them against the database and flat timing |
 | `make views-faults` | damaged copies of the built views, each of which the views check must fail |
-| `make signoff` | the whole flow from a clean checkout, the timing ECO, `signoff run signoff/dirc_pid.toml` and the project's own checks on the ECO's database; `SIGNOFF_VARIANT=base` signs off the flow's routed database instead, and `SIGNOFF_FLAGS="--release --record"` passes options to the sign-off run |
+| `make signoff` | the whole flow from a clean checkout, both rounds of the timing ECO, `signoff run signoff/dirc_pid.toml` and the project's own checks on the second round's database; `SIGNOFF_VARIANT=eco` or `base` signs off the first round's or the flow's routed database instead, and `SIGNOFF_FLAGS=--record` or `--release` (each in a run of its own, since sign-off refuses both together) passes options to the sign-off run |
 | `python3 model/make_cases.py` | regenerates the bench cases in `tests/cases` |
 
 ## Documents
