@@ -159,3 +159,10 @@ Sign-off refuses ``--release`` and ``--record`` in one run ("CI and
 releases compare figures with the record; write it in a run of your
 own"), so the release bars ran in a run of their own after it, on the same
 database and checkout.
+
+``signoff run signoff/dirc_pid.toml -D variant=eco2 -j 15 --release`` then
+passed the release bars, the comparison with the record included::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS dirc_pid: 30 passed; not applicable: frozen, rebuilt, levels, faults

@@ -34,9 +34,11 @@ signed off at commit 2654f47.
 
 What is open:
 
-- The sign-off run was recorded from the main checkout with `--record`.
-  `--release` was run on its own after that (`runs/015-clean.rst`,
-  "Release"), not as part of `make signoff` in a clean clone.
+- The record run (`--record`) and the release run (`--release`, SIGNOFF
+  PASS, 30 passed, the record comparison included) ran from the main
+  checkout on the clone's database, each in a run of its own, since
+  sign-off refuses both together; neither was part of `make signoff` in the
+  clone (`runs/015-clean.rst`, "Release").
 - In a clone, with no locked limits beside it, sign-off gives the lock
   check as not applicable; it ran and passed in the main checkout's record
   run.
