@@ -84,7 +84,7 @@ def write_reports(folder, runs, shares, gated, defines):
         rows = [
             ("total", f"{figures['power_mw']:.3f} mW"),
             ("standard cells", f"{found['cells']:.3f} mW"),
-            ("SRAMs", f"{figures['macro_power_mw']:.3f} mW"),
+            ("SRAMs", f"{figures['macro_power_mw']:.3f} mW (an estimate, see below)"),
             ("clock tree (buffers and clock gates)", f"{figures['clock_power_mw']:.3f} mW"),
             ("annotated pins", annotated),
             ("idle, standard cells against full load", f"{shares['idle']:.1f}% (at most {BARS['idle']:.0f}%)"),
@@ -96,6 +96,12 @@ def write_reports(folder, runs, shares, gated, defines):
                  f"signoff power check, mode {setting[1]}, corner {setting[2]}, {where}",
                  ""]
         lines += [f"{label:<{width}}{text}" for label, text in rows]
+        lines += ["",
+                  "Method: the final netlist simulated on the workload from traffic start to end,",
+                  "with the extracted parasitics, at the signed-off period and the corner named above.",
+                  "The SRAM figure is an estimate: it comes from the power tables of the kit's",
+                  "SRAM Liberty views, with the SRAMs as black boxes; no SRAM was characterised",
+                  "for this use. The other corners were not run for power."]
         path = folder / f"dirc_pid_power_{run.split('=')[1]}.rpt"
         path.write_text("\n".join(lines) + "\n")
         print(f"power_ratios: wrote {path}", flush=True)
