@@ -371,7 +371,7 @@ quotes no figure from them.
 view               format      content
 =================  ==========  ===========================================================================================
 layout             GDS         the block, with the SRAM and standard-cell layouts merged
-abstract           LEF         outline, pins, obstructions and the TopMetal1 supply pins
+abstract           LEF         outline, pins with their antenna areas, obstructions and the TopMetal1 supply pins
 timing, slow       Liberty     corner slow_1p08V_125C, written with only this corner loaded
 timing, typical    Liberty     corner typ_1p20V_25C, written with only this corner loaded
 timing, fast       Liberty     corner fast_1p32V_m40C, written with only this corner loaded
@@ -380,6 +380,18 @@ parasitics         SPEF        one file per corner, from sign-off's extraction
 constraints        SDC         standalone constraints of the modes ``func`` and ``shift``, one file each
 power              report      full load, idle and 25% hit occupancy, one report each
 =================  ==========  ===========================================================================================
+
+The abstract gives each signal pin the antenna areas of the block's side of
+its net, by layer: the gate area of the cell inputs on it
+(``ANTENNAGATEAREA``), the diffusion area of its driver and of any antenna
+diode on it (``ANTENNADIFFAREA``), both from the kit's cell views, and the
+top area of the block's own wiring (``ANTENNAPARTIALMETALAREA``), from the
+routed wires. Your antenna check and repair can then count the gate behind
+each input pin, usually one port buffer, and the diffusion behind each
+output pin. The 22 inputs that no gate reads, ``hit_data[47:29]`` and
+``trk_data[127:125]``, carry no gate area. The views check compares the gate
+and diffusion areas with the kit's cell views; it does not compare the wire
+areas.
 
 The timing views are written from constraints without ``set_driving_cell``,
 so that no driver's delay is counted into their arcs. Each is written in a

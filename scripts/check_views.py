@@ -22,6 +22,9 @@ from power_ratios import BARS, GATED_BAR  # noqa: E402
 EDGE_SLACK_UM = 0.005
 SUPPLY_LAYER = "TopMetal1"
 FREE_LAYERS = {"TopMetal2", "TopVia2"}
+ANTENNA_AREAS = ("ANTENNAGATEAREA", "ANTENNADIFFAREA", "ANTENNAPARTIALMETALAREA")
+ANTENNA_SLACK_UM2 = 0.001
+CELL_LEF = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"
 SDC_COMMANDS = {
     "current_design", "create_clock", "create_generated_clock", "set_clock_uncertainty", "set_clock_latency",
     "set_clock_transition", "set_propagated_clock", "set_clock_groups", "set_max_delay", "set_min_delay",
@@ -99,6 +102,30 @@ def netlist_ports(path):
 
 # LEF
 
+def cell_antenna(path):
+    """Gate and diffusion area of each pin of the kit's cell views, by (cell, pin)."""
+    areas = {}
+    cell = pin = None
+    for line in path.read_text(errors="replace").splitlines():
+        words = line.replace(";", " ; ").split()
+        if not words:
+            continue
+        if words[0] == "MACRO":
+            cell, pin = words[1], None
+        elif words[0] == "PIN" and cell:
+            pin = words[1]
+            areas.setdefault((cell, pin), [0.0, 0.0])
+        elif words[0] == "END" and words[1:2] == [pin]:
+            pin = None
+        elif words[0] == "ANTENNAGATEAREA" and pin:
+            areas[(cell, pin)][0] += float(words[1])
+        elif words[0] == "ANTENNADIFFAREA" and pin:
+            areas[(cell, pin)][1] += float(words[1])
+    if not any(gate for gate, _ in areas.values()):
+        raise CannotRun(f"{path} gives no gate area")
+    return areas
+
+
 def read_lef(path):
     """Size, pins and obstructions of the block's abstract."""
     macro = {"size": None, "pins": {}, "pin_count": {}, "obs": []}
@@ -118,7 +145,7 @@ def read_lef(path):
         elif key == "PIN":
             pin = words[1]
             macro["pin_count"][pin] = macro["pin_count"].get(pin, 0) + 1
-            macro["pins"].setdefault(pin, {"direction": None, "use": None, "shapes": []})
+            macro["pins"].setdefault(pin, {"direction": None, "use": None, "shapes": [], "antenna": {}})
         elif key == "END" and len(words) > 1 and words[1] == pin:
             pin = None
         elif key == "OBS":
@@ -129,6 +156,9 @@ def read_lef(path):
             macro["pins"][pin]["direction"] = words[1].lower()
         elif key == "USE" and pin:
             macro["pins"][pin]["use"] = words[1].upper()
+        elif key in ANTENNA_AREAS and pin and pin != "OBS":
+            areas = macro["pins"][pin]["antenna"]
+            areas[key] = areas.get(key, 0.0) + float(words[1])
         elif key == "LAYER":
             layer = words[1]
         elif key == "RECT":
@@ -714,6 +744,34 @@ def run_checks(verdicts, options, views, results, work, database, left_out, file
         verdicts.judge("lef/edges", not wrong_place,
                        "pins on the database's edge, layer and shape: " + ", ".join(f"{place} {count}" for place, count in sorted(counts.items()))
                        + (f"; not: {wrong_place[:3]}" if wrong_place else ""))
+
+        # Require each signal pin's gate and diffusion areas as the kit's
+        # cell views give them for the cell pins on its net
+        cells = cell_antenna(Path(os.path.expandvars(CELL_LEF)))
+        expected = {port: [0.0, 0.0] for port in ports}
+        unknown_cells = set()
+        for port, cell, cell_pin in re.findall(r"^CONNECTS (\S+) (\S+) (\S+)$", logs["db"], re.M):
+            if (cell, cell_pin) not in cells and not cell.startswith("RM_IHPSG13_"):
+                unknown_cells.add(f"{cell}/{cell_pin}")
+            gate, diff = cells.get((cell, cell_pin), (0.0, 0.0))
+            expected.setdefault(port, [0.0, 0.0])
+            expected[port][0] += gate
+            expected[port][1] += diff
+        wrong_antenna = []
+        for port, (gate, diff) in expected.items():
+            areas = signal_pins.get(port, {}).get("antenna", {})
+            found = (areas.get("ANTENNAGATEAREA", 0.0), areas.get("ANTENNADIFFAREA", 0.0))
+            if abs(found[0] - gate) > ANTENNA_SLACK_UM2 or abs(found[1] - diff) > ANTENNA_SLACK_UM2:
+                wrong_antenna.append(f"{port} gate {found[0]:.4f} diffusion {found[1]:.4f} um2, "
+                                     f"cells {gate:.4f} and {diff:.4f} um2")
+        with_gate = sum(1 for gate, _ in expected.values() if gate > 0)
+        with_diff = sum(1 for _, diff in expected.values() if diff > 0)
+        unread = sorted(port for port, (gate, diff) in expected.items() if ports.get(port) == "input" and gate == 0)
+        verdicts.judge("lef/antenna", not wrong_antenna and not unknown_cells and with_gate > 0 and with_diff > 0,
+                       f"{with_gate} pins with gate area and {with_diff} with diffusion area as the kit's cell views give "
+                       f"them; {len(unread)} inputs read by no gate"
+                       + (f"; not: {wrong_antenna[:2]}" if wrong_antenna else "")
+                       + (f"; cell pins not in the cell views: {sorted(unknown_cells)[:3]}" if unknown_cells else ""))
 
         # Require the supply pins on TopMetal1 alone and TopMetal2 free
         for net, use in (("VDD", "POWER"), ("VSS", "GROUND")):

@@ -22,8 +22,9 @@ def fail(text):
 
 
 def openroad(script, log, variables):
-    """Start one OpenROAD session on one thread."""
-    command = ["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", str(SCRIPTS / script)]
+    """Start one OpenROAD session on one thread, in Python for a .py script."""
+    language = ["-python"] if script.endswith(".py") else []
+    command = ["openroad", *language, "-no_init", "-no_splash", "-threads", "1", "-exit", str(SCRIPTS / script)]
     print(f"views: {script} > {log}", flush=True)
     handle = open(log, "w")
     return subprocess.Popen(command, env={**os.environ, **variables}, stdout=handle, stderr=subprocess.STDOUT)
@@ -165,10 +166,14 @@ def main():
         for corner in CORNERS:
             supply_pins(files[f"lib/{corner}"])
 
-    # Write the abstract
+    # Write the abstract, then add each signal pin's antenna areas to it
     if "lef" in steps:
         log = work / "lef.log"
-        finish([(openroad("write_lef.tcl", log, common | {"VIEWS_OUT": str(files["lef"])}), log, files["lef"])])
+        abstract = work / f"{TOP}_abstract.lef"
+        finish([(openroad("write_lef.tcl", log, common | {"VIEWS_OUT": str(abstract)}), log, abstract)])
+        log = work / "antenna_lef.log"
+        finish([(openroad("antenna_lef.py", log, common | {"VIEWS_ABSTRACT": str(abstract), "VIEWS_OUT": str(files["lef"])}),
+                 log, files["lef"])])
 
     # Report power on the three workloads
     if "power" in steps:

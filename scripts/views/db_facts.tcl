@@ -25,4 +25,18 @@ foreach bterm [$block getBTerms] {
     puts "UNPLACED [$bterm getName] [$bterm getIoType] [$bterm getSigType]"
   }
 }
+# Print the cell pins on each signal pin's net, for its antenna areas
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set mterm [$iterm getMTerm]
+    puts "CONNECTS [$bterm getName] [[$mterm getMaster] getName] [$mterm getName]"
+  }
+}
 puts "db_facts: done"

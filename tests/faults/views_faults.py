@@ -35,6 +35,17 @@ def lef_pin_moved(views):
     return {f"{TOP}.lef": text[:match.start()] + moved + text[match.end():]}, f"pin {match[1]} moved from west to east"
 
 
+def lef_antenna_dropped(views):
+    """Drop the gate area of the first input pin that has one, as the tool's abstract leaves it."""
+    text = (views / f"{TOP}.lef").read_text()
+    match = re.search(r"^  PIN (\S+)\n    DIRECTION INPUT ;\n(?:(?!  END).*\n)*?    ANTENNAMODEL OXIDE1 ;\n"
+                      r"      ANTENNAGATEAREA \S+ LAYER \S+ ;\n", text, re.M)
+    if not match:
+        raise RuntimeError("no input pin with a gate area found")
+    kept = re.sub(r"    ANTENNAMODEL OXIDE1 ;\n      ANTENNAGATEAREA \S+ LAYER \S+ ;\n", "", match[0])
+    return {f"{TOP}.lef": text[:match.start()] + kept + text[match.end():]}, f"gate area of pin {match[1]} dropped"
+
+
 def lef_top_metal2(views):
     """Add an obstruction on TopMetal2."""
     text = (views / f"{TOP}.lef").read_text()
@@ -99,6 +110,7 @@ FAULTS = {
     "lef_pin_removed": (lef_pin_removed, "lef/ports", False),
     "lef_pin_moved": (lef_pin_moved, "lef/edges", False),
     "lef_top_metal2": (lef_top_metal2, "lef/free_layers", False),
+    "lef_antenna_dropped": (lef_antenna_dropped, "lef/antenna", False),
     "lib_setup_shifted": (lib_setup_shifted, f"lib/{SLOW}/checks", False),
     "lib_output_shifted": (lib_output_shifted, f"lib/{FAST}/outputs/load_0", False),
     "lib_other_corner": (lib_other_corner, f"lib/{TYPICAL}/checks", False),
