@@ -9,8 +9,9 @@ copy separately. The ports and registers are specified in the interface
 description (DIRC PID engine interface), and the design itself in the
 specification (DIRC PID engine).
 
-The block is not signed off yet. Its open items, and the checks that are left
-to the chip, are listed at the end of this page. Figures measured on a layout
+The block is signed off (run 016, the database of run 015 rebuilt by one
+``make signoff`` from a clean checkout). The checks that are left to the
+chip are listed at the end of this page. Figures measured on a layout
 name their run, as listed in the run table (Runs).
 
 Outline and placement
@@ -402,7 +403,7 @@ Open items and checks left to the chip
 --------------------------------------
 
 These items were not checked at the block's level. Every sign-off item
-was met in run 015, which left nothing in the sign-off pending list.
+was met in runs 015 and 016, which left nothing in the sign-off pending list.
 
 ==============================  =======  =============================================================================================
 item                            run      state

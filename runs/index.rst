@@ -24,6 +24,8 @@ run  stage reached                  commit   WNS (ns)              TNS (ns)    h
 014  make signoff, clean clone      f073d4d  -0.007 (c)            -0.007 (c)  +0.021 (c)    0         0           1,570,184
 015  make signoff, clean clone,     19aa1b2  +0.108 (c)            0.000 (c)   +0.015 (c)    0         0           1,575,282
      two ECO rounds; signed off
+016  one make signoff, clean       035634c  +0.108 (c)            0.000 (c)   +0.015 (c)    0         0           1,575,282
+     clone; run 015 reproduced
 ===  =============================  =======  ====================  ==========  ============  ========  ==========  ===============
 
 (a) before the clock tree, at the SRAM inputs. (b) trial global route. The DRC
@@ -40,11 +42,14 @@ patches (``runs/008-eco.rst``).
 
 
 ``runs/signoff.csv`` holds the main figures of the last recorded whole sign-off run;
-it is written by ``signoff run signoff/dirc_pid.toml --record`` (run 015, the
-second ECO round's database, commit 2654f47).
+it is written by ``signoff run signoff/dirc_pid.toml --record``. Run 015
+wrote it from the main checkout (commit 2654f47); run 016's ``make signoff``
+with ``--record`` rewrote it from a clean clone of 035634c with the same
+content.
 
-``runs/013-eco.rst``, ``runs/014-clean.rst`` and ``runs/015-clean.rst`` record
-the ECO's sign-off runs; run 015 was recorded with ``--record``.
+``runs/013-eco.rst``, ``runs/014-clean.rst``, ``runs/015-clean.rst`` and
+``runs/016-clean.rst`` record the ECO's sign-off runs; runs 015 and 016 were
+recorded with ``--record``.
 
 ``runs/011-views.rst`` records the hand-off views and the three power results
 built from run 010's database; ``runs/015-clean.rst`` those of run 015's.

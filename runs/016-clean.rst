@@ -1,0 +1,78 @@
+Run 016: one make signoff from a clean clone of 035634c, with the record
+=======================================================================
+
+A clean clone of commit 035634c, with an empty build folder and an empty
+HOME, ran ``make signoff NUM_CORES=11 SIGNOFF_FLAGS=--record``: synthesis,
+the flow to the routed database, both rounds of the timing ECO, the sign-off
+run with ``--record`` and the project's own checks, in one command. The
+locked limits stood beside the clone, so the lock check ran in it. The
+flow and ECO inputs of 035634c are those of commit 19aa1b2, from which run
+015's database came in steps.
+
+Reproduction of run 015
+-----------------------
+
+Every stage's database up to detailed routing has the checksum that run
+015's flow printed (``5_2_route`` 8d3c2d33d8956ec9aade, ``6_1_fill``
+fdd505b0a8aeae38d7de). Only ``5_1_grt`` differs in its checksum; its log is
+line for line run 015's apart from the folder names and run times. The
+first ECO round's database (``eco/6_1_fill.odb``) and the second round's
+(``eco2/6_1_fill.odb``) are byte for byte run 015's; the second round's GDS
+differs only in its header's time stamp. The ECO wrote run 015's lines::
+
+    eco: routed: setup -0.179 ns, hold -0.007 ns, setup TNS -0.179 ns
+    clock_sizing: 6 gates clocked one level earlier
+    clock_sizing: 2 clock pins over 0.21 ns buffered
+    eco: after the ECO: setup 0.139 ns, hold 0.030 ns, setup TNS 0.000 ns
+    eco: routed: setup -0.057 ns, hold 0.017 ns, setup TNS -0.057 ns
+    clock_sizing: 3 gates clocked one level earlier
+    clock_sizing: 0 clock pins over 0.21 ns buffered
+    eco: after the ECO: setup 0.192 ns, hold 0.032 ns, setup TNS 0.000 ns
+
+Sign-off and own checks
+-----------------------
+
+Inside the same ``make signoff``, sign-off read the second round's
+database with ``--record``::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        42 of 42 items passed, 383 s
+    PASS  clocks       16 of 16 items passed, 605 s
+    PASS  drc          3 of 3 items passed, 1506 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS dirc_pid: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+    setup/func/slow_1p08V_125C: 0.10753 ns, u_bank_p.g_lane[1].slot[0]$_DFF_PN0_/Q to u_bank_p.u_queue.g_entry[14].u_address_gate.u_gate/GATE
+    hold/func/fast_1p32V_m40C: 0.014637 ns, trk_data[93] to u_input.trk_q[93]$_DFF_P_/D
+    hold/shift/fast_1p32V_m40C: 0.014637 ns, trk_data[93] to u_input.trk_q[93]$_DFF_P_/D
+    port_skew/func/slow_1p08V_125C/core_clk: 0.38652 ns (at most 0.5), 0 of 253 port registers over
+    slew/func/typ_1p20V_25C: 133.19 ps (at most 150), 0 of 9957 pins over
+    drop/VDD: 1.2018 % (at most 3); drop/VSS: 0.82042 % (at most 3)
+    total: 127.7 mW on the run test=workload, mode func, corner typ_1p20V_25C
+
+The record it wrote, ``runs/signoff.csv``, is byte for byte the one that
+run 015's record run wrote, so the clone's working tree stayed clean. The
+own checks then passed 6 of 6 (idle 12.9%, 25% hits 37.2%, gated flops
+95.7%; ``core_clk`` register insertion 2.391 ns mean at the ECO's timer,
+``cfg_clk`` 0.751 ns), and ``make signoff`` ended with status 0 after
+13,620 s. Every figure equals run 015's (``runs/015-clean.rst``), whose
+layout and clock pictures therefore show this database too.
+
+Release run and views
+---------------------
+
+RELEASE_RESULT
+
+Antenna probe with a stricter deck
+----------------------------------
+
+A copy of the kit's antenna deck that gives no credit to a diode joined
+only by a higher metal (the kit's deck counts it) ran on run 015's GDS,
+whose layout is this run's (33 minutes, one thread). It reported three
+nets, each at a cumulative Metal1-and-Metal2 ratio of 201.8 against 200
+(rule Ant.b, two gates each). All three lie inside the kit's SRAM layouts,
+two in ``u_table0.u_sram`` (512x64) and one in
+``u_bank_e.u_ram.g_sram256.u_sram`` (256x32, two ports), none on the
+block's own wiring. The flow's
+antenna check and the kit's deck in sign-off pass them. The probe is not
+part of ``make signoff``.

@@ -13,43 +13,34 @@ exactly 44 cycles after the close. The block is built for IHP SG13G2 at
 
 ## Status
 
-`dirc_pid` is **signed off** on run 015. The clean clone
-ran `make signoff`: the flow, two rounds of the timing ECO and the sign-off
-run. Every check's items passed, and the only failures were two rows left
-in `signoff/pending` from run 014 that nothing failed under any more. The
-rows were removed in commit 2654f47, and `signoff run --record` on the same
-database gave SIGNOFF PASS and wrote `runs/signoff.csv`
-(`runs/015-clean.rst`, "Release"). Own checks passed 6 of 6; `make views`
-built every view and the three power reports, and their check passed 65 of
-65 items.
+`dirc_pid` is **signed off** on run 016: a clean clone of commit 035634c,
+with an empty build folder and an empty HOME, ran `make signoff
+NUM_CORES=11 SIGNOFF_FLAGS=--record` in one command (3 h 47 min): the flow,
+both rounds of the timing ECO, the sign-off run and the project's own
+checks. Sign-off gave SIGNOFF PASS with 29 checks passed, the lock check
+among them, and rewrote `runs/signoff.csv` unchanged; the own checks passed
+6 of 6 (`runs/016-clean.rst`).
 
-How run 015 was made, exactly: a clean clone of commit c97247f ran the
-flow to the routed database, whose ECO stopped on a name lookup
-(FLW-0943). The same clone, pulled to b723799 and then to 19aa1b2, ran
-`make signoff` again each time; the stage stamps kept every stage whose
-inputs were unchanged. A second clean clone of b723799 built the first ECO
-round from an empty build folder to a byte-identical database. The figures
-below come from the database of commit 19aa1b2's flow (second ECO round),
-signed off at commit 2654f47.
+Run 016 reproduced run 015's database: the routed database and both ECO
+rounds' databases are byte for byte run 015's, so run 015's figures and
+pictures stand for the signed-off database. Run 015 had reached it in steps
+(a clone pulled twice, its record and release runs from the main checkout);
+run 016 is the one-command build that the figures below now rest on.
 
 What is open:
 
-- The record run (`--record`) and the release run (`--release`, SIGNOFF
-  PASS, 30 passed, the record comparison included) ran from the main
-  checkout on the clone's database, each in a run of its own, since
-  sign-off refuses both together; neither was part of `make signoff` in the
-  clone (`runs/015-clean.rst`, "Release").
-- In a clone, with no locked limits beside it, sign-off gives the lock
-  check as not applicable; it ran and passed in the main checkout's record
-  run.
 - The ECO's clock steps (late gates clocked one level earlier, clock-pin
-  buffers) run in both rounds. In run 015 the second round moved three gates
-  again, timed without their wiring; setup still passed with +0.108 ns.
+  buffers) run in both rounds. In runs 015 and 016 the second round moved
+  three gates again, timed without their wiring; setup still passed with
+  +0.108 ns. No test covers this.
+- A stricter copy of the kit's antenna deck finds three nets at a ratio of
+  201.8 against 200 inside the kit's SRAM layouts, none on the block's
+  wiring (`runs/016-clean.rst`); sign-off's antenna and DRC checks pass.
 
 The RTL, reference model and testbench are complete at full size, and the
 testbench passes all ten runs with full coverage and the mutant bars.
 
-What changed since run 010 (runs 013 to 015):
+What changed since run 010 (runs 013 to 016):
 
 - Clock tree: tree-buffer nets that drive no other tree buffer and span
   more than 150 um are cut into parts, and leaves over 100 um are sized to
@@ -63,34 +54,36 @@ What changed since run 010 (runs 013 to 015):
 
 ## Targets and results
 
-Sign-off figures come from the record run of run 015 (database of commit
-19aa1b2's flow, second ECO round; `runs/signoff.csv`, `runs/015-clean.rst`).
-The power figures come from `make views` on the same database. Bench
-figures come from the same sign-off run.
+Sign-off figures come from the record run inside `make signoff` of run 016
+(clean clone of commit 035634c, second ECO round; `runs/signoff.csv`,
+`runs/016-clean.rst`); its database is byte for byte run 015's, and every
+figure below equals run 015's. The power figures come from `make views` on
+the same database in the same clone. Bench figures come
+from the same sign-off run.
 
 | target | requirement | measured | run | status |
 |---|---|---|---|---|
-| core clock | 120 MHz (8.333 ns), slow corner, 5% OCV, 250 ps | setup +0.108 ns in mode func (extracted, maximum RC); +2.61 ns typical, +3.11 ns fast | 015 | met |
-| hold | every corner, both modes | +0.015 ns at the fast corner, +0.062 ns typical, +0.130 ns slow | 015 | met |
-| register-port clock | 30 MHz | no violating path | 015 | met |
-| slew, capacitance, fanout | Liberty's and the SDC's; a buffer at each port | no pin over at any corner; a buffer at each port | 015 | met |
-| clock-pin slew | 150 ps at typical | 133.2 ps, no pin over | 015 | met |
-| port-register skew | 2% of the period or 300 ps (500 ps with macros) | 0.387 ns at the slow corner (table 3's read data), 0.257 ns typical, 0.174 ns fast | 015 | met |
+| core clock | 120 MHz (8.333 ns), slow corner, 5% OCV, 250 ps | setup +0.108 ns in mode func (extracted, maximum RC); +2.61 ns typical, +3.11 ns fast | 016 | met |
+| hold | every corner, both modes | +0.015 ns at the fast corner, +0.062 ns typical, +0.130 ns slow | 016 | met |
+| register-port clock | 30 MHz | no violating path | 016 | met |
+| slew, capacitance, fanout | Liberty's and the SDC's; a buffer at each port | no pin over at any corner; a buffer at each port | 016 | met |
+| clock-pin slew | 150 ps at typical | 133.2 ps, no pin over | 016 | met |
+| port-register skew | 2% of the period or 300 ps (500 ps with macros) | 0.387 ns at the slow corner (table 3's read data), 0.257 ns typical, 0.174 ns fast | 016 | met |
 | throughput | 1 hit per cycle at the rated load | `hits_per_cycle` 1.0, `increments_per_hypothesis` 1.0 | bench `workload` | met |
 | dropped increments at the rated load | 0 | `dropped_increments` 0 | bench `workload` | met |
 | close-to-PID latency | fixed, at most 64 cycles | 44 cycles in every run, spread 0 | bench, all runs | met |
-| logic cells | about 32,000 (locked limit 149,000) | 78,647 | 015 | over the estimate, within the limit; see below |
-| outline | 1.6:1 at 53%; die at most 4,409,000 um2 | 2,628.48 x 1,640.52 um core; die 4,408,555 um2 | 015 | met |
-| flops behind clock gates | at least 90% | 95.7% (9,526 of 9,957) | 015 | met |
-| scan chains | per domain, about 700 at most | 14 chains of 658 and one of 651 on core_clk, one of 94 on cfg_clk, shift simulated on the routed netlist | 015 | met |
-| coverage | 90% lines and branches | 100% and 100% | 015 | met |
-| mutants | 85% of all, 70% of control | 100%, 95% of control | 015 | met |
-| routing and antennas | clean | no router violation, open or short; no antenna violation | 015 | met |
-| DRC, LVS | clean | the kit's deck clean; LVS clean, the SRAMs as the kit's black boxes | 015 | met |
-| IR drop | 3% per rail | 1.20% (VDD) and 0.82% (VSS) at full-load power, fed at the chip strap crossings | 015 | met |
-| idle power | at most 15% of full load | 12.9% (8.56 mW of standard-cell power against 66.20 mW) | 015 | met |
-| 25% load power | at most 45% of full load | 37.2% (24.60 mW) | 015 | met |
-| full-load power | reported | 127.73 mW total, 61.53 mW SRAMs (an estimate from the kit's views), 18.77 mW clock tree, typical corner | 015 | reported |
+| logic cells | about 32,000 (locked limit 149,000) | 78,647 | 016 | over the estimate, within the limit; see below |
+| outline | 1.6:1 at 53%; die at most 4,409,000 um2 | 2,628.48 x 1,640.52 um core; die 4,408,555 um2 | 016 | met |
+| flops behind clock gates | at least 90% | 95.7% (9,526 of 9,957) | 016 | met |
+| scan chains | per domain, about 700 at most | 14 chains of 658 and one of 651 on core_clk, one of 94 on cfg_clk, shift simulated on the routed netlist | 016 | met |
+| coverage | 90% lines and branches | 100% and 100% | 016 | met |
+| mutants | 85% of all, 70% of control | 100%, 95% of control | 016 | met |
+| routing and antennas | clean | no router violation, open or short; no antenna violation | 016 | met |
+| DRC, LVS | clean | the kit's deck clean; LVS clean, the SRAMs as the kit's black boxes | 016 | met |
+| IR drop | 3% per rail | 1.20% (VDD) and 0.82% (VSS) at full-load power, fed at the chip strap crossings | 016 | met |
+| idle power | at most 15% of full load | 12.9% (8.56 mW of standard-cell power against 66.20 mW) | 016 | met |
+| 25% load power | at most 45% of full load | 37.2% (24.60 mW) | 016 | met |
+| full-load power | reported | 127.73 mW total, 61.53 mW SRAMs (an estimate from the kit's views), 18.77 mW clock tree, typical corner | 016 | reported |
 
 The logic cell count is over twice the requirements' early estimate of about
 32,000. The four coalescing queues and the four lanes hold most of the logic
