@@ -61,7 +61,46 @@ layout and clock pictures therefore show this database too.
 Release run and views
 ---------------------
 
-RELEASE_RESULT
+The same clone was then pulled to commit 25c06b3, which adds this record
+and changes only documents; the views scripts had changed before it
+(power reports, antenna areas in the abstract). The stage stamps found every
+stage's inputs unchanged, and nothing was rebuilt.
+
+``make signoff NUM_CORES=11 SIGNOFF_FLAGS=--release`` ran the release bars
+on the same database, the comparison with the record included::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS dirc_pid: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The own checks passed 6 of 6 again, and the command ended with status
+0 after 1,945 s.
+
+Beside it, ``make views NUM_CORES=4`` built every view and the three power
+reports in 1,026 s, and the views check passed 66 of 66 items: the GDS equals
+the second round's, the abstract's pins, edges, supply pins and antenna
+areas (228 pins with gate area and 131 with diffusion area, as the kit's
+cell views give them; 22 inputs that no gate reads) agree with the
+database, and the Liberty views agree with flat timing within 0.01 ps for
+setup and hold arcs and 0.19 ps for clock-to-output arcs at no load, at
+every corner. ``make views-faults`` caught 10 of 10 damaged copies (858 s), the
+abstract without one pin's gate area among them (``lef/antenna``).
+
+Power, from ``signoff``'s power check in mode ``func`` at the typical
+corner, 100% of 336,883 pins annotated, equal to run 015's:
+
+=========================  ==========  ==============  ==========  ==========
+workload                   total       standard cells  SRAMs       clock tree
+=========================  ==========  ==============  ==========  ==========
+full load (``workload``)   127.73 mW   66.20 mW        61.53 mW    18.77 mW
+idle (``idle``)            8.56 mW     8.56 mW         0.00 mW     6.36 mW
+25% hits (``quarter``)     28.62 mW    24.60 mW        4.03 mW     9.59 mW
+=========================  ==========  ==============  ==========  ==========
+
+Idle 12.9% (at most 15%), 25% hits 37.2% (at most 45%), flops behind clock
+gates 95.7% (9,526 of 9,957; at least 90%). Each report now marks its SRAM
+figure as an estimate from the kit's SRAM Liberty views and says that only
+the typical corner was run.
 
 Antenna probe with a stricter deck
 ----------------------------------

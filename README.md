@@ -99,18 +99,23 @@ for review finding S7 (commits e946cee and 6a9ce9f); the freeze stands at
 44 cycles, and the frozen outline (`doc/plan.rst`, "RTL freeze").
 
 **Hand-off views.** `make views` writes the views of the signed-off database
-to `build/views` (they are generated, not committed): GDS, LEF, Liberty and
-SPEF at the slow, typical and fast corners, the final netlist, standalone SDC
-for `func` and `shift`, and the power reports of the three workloads. On run
-015's database, in the clone that ran `make signoff`, its check passed 65 of
-65 items, and `make views-faults` caught 9 of 9 damaged copies
-(`runs/015-clean.rst`).
+to `build/views` (they are generated, not committed): GDS, LEF with each
+signal pin's antenna areas, Liberty and SPEF at the slow, typical and fast
+corners, the final netlist, standalone SDC for `func` and `shift`, and the
+power reports of the three workloads. In run 016's clone, after its
+`make signoff`, `make views` built every view and report and its check
+passed 66 of 66 items; `make views-faults` caught 10 of 10 damaged
+copies
+(`runs/016-clean.rst`).
 
-**Release 1.1** is the signed-off database of run 015 (flow of commit
-19aa1b2, second ECO round), marked at the commit that adds this paragraph;
-see "Status" for how it was built and `runs/015-clean.rst`, "Release", for
-the release run. Release 1.0 stays as marked before: run 010 of commit
-33824e0's flow, not signed off, with the open items of `runs/010-route.rst`.
+**Release 1.1** is the signed-off database of runs 015 and 016 (the second
+ECO round; run 016 rebuilt it byte for byte from a clean clone of commit
+035634c). In the same clone, `make signoff SIGNOFF_FLAGS=--release` passed
+the release bars with the record comparison: SIGNOFF PASS, 30 checks
+(`runs/016-clean.rst`, "Release run and views"). Release 1.1 is marked at
+the commit that adds this paragraph. Release 1.0 stays as marked before:
+run 010 of commit 33824e0's flow, not signed off, with the open items of
+`runs/010-route.rst`.
 
 The design is one flat level, so the flat timing of the hierarchy is the
 level's own timing from `signoff`.
@@ -145,7 +150,7 @@ insertion and skew, and the power ratios).
 | `make final` | the rest of the flow to the routed database and GDS |
 | `make eco` | the timing ECO on the routed database (clock-tree sizing, late gates clocked earlier, slow clock pins buffered, drivers over their limits sized, setup and hold repair on sign-off's extraction, then a detailed route of every signal net) |
 | `make eco2` | the same ECO a second time, on sign-off's extraction of the first round's database; its database is signed off and handed off |
-| `make views` | the hand-off views of the signed-off database under `build/views`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, the final netlist, standalone SDC for `func` and `shift`, and the power reports for full load, idle and 25% hits; then `scripts/check_views.py`, which holds them against the database and flat timing |
+| `make views` | the hand-off views of the signed-off database under `build/views`: GDS, LEF with each pin's antenna areas, Liberty and SPEF at the slow, typical and fast corners, the final netlist, standalone SDC for `func` and `shift`, and the power reports for full load, idle and 25% hits; then `scripts/check_views.py`, which holds them against the database and flat timing |
 | `make views-faults` | damaged copies of the built views, each of which the views check must fail |
 | `make signoff` | the whole flow from a clean checkout, both rounds of the timing ECO, `signoff run signoff/dirc_pid.toml` and the project's own checks on the second round's database; `SIGNOFF_VARIANT=eco` or `base` signs off the first round's or the flow's routed database instead, and `SIGNOFF_FLAGS=--record` or `--release` (each in a run of its own, since sign-off refuses both together) passes options to the sign-off run |
 | `python3 model/make_cases.py` | regenerates the bench cases in `tests/cases` |
