@@ -53,7 +53,7 @@ database with ``--record``::
 The record it wrote, ``runs/signoff.csv``, is byte for byte the one that
 run 015's record run wrote, so the clone's working tree stayed clean. The
 own checks then passed 6 of 6 (idle 12.9%, 25% hits 37.2%, gated flops
-95.7%; ``core_clk`` register insertion 2.391 ns mean at the ECO's timer,
+95.7%; ``core_clk`` register insertion 2.391 ns mean by the own clock check,
 ``cfg_clk`` 0.751 ns), and ``make signoff`` ended with status 0 after
 13,620 s. Every figure equals run 015's (``runs/015-clean.rst``), whose
 layout and clock pictures therefore show this database too.
@@ -61,10 +61,13 @@ layout and clock pictures therefore show this database too.
 Release run and views
 ---------------------
 
-The same clone was then pulled to commit 25c06b3, which adds this record
-and changes only documents; the views scripts had changed before it
-(power reports, antenna areas in the abstract). The stage stamps found every
-stage's inputs unchanged, and nothing was rebuilt.
+The same clone was then pulled to commit 25c06b3. The pull brought
+documents, this record, and the scripts of the views and the power reports
+(the SRAM figure marked as an estimate, the antenna areas in the
+abstract); none of them is an input of a flow stage. The stage stamps found
+every stage's inputs unchanged and no stage ran again; only the flow's
+finish target merged the base variant's GDS again (a new header time
+stamp), which the signed-off second round does not use.
 
 ``make signoff NUM_CORES=11 SIGNOFF_FLAGS=--release`` ran the release bars
 on the same database, the comparison with the record included::
