@@ -121,10 +121,11 @@ The design is one flat level, so the flat timing of the hierarchy is the
 level's own timing from `signoff`.
 
 `make ci` runs the bench checks beside the flow through placement. A clean
-clone of commit bc8e2f0, with an empty HOME, the flow on three threads and
-the bench checks on two, passed 12 of 12 steps in 23 minutes 36 seconds,
-beside a 12-thread flow run; commit d29c64a ran the same way, alone, in
-19 minutes 20 seconds.
+clone of commit 25c06b3 ran `.ci/run` (the flow on eight threads, the bench
+checks on four) with an empty HOME and passed 12 of 12 steps in 24 minutes
+37 seconds, beside a three-job views fault run; commit d29c64a, with the
+flow on four threads and the bench checks on two, ran alone in 19 minutes
+20 seconds.
 
 ## Using the repository
 
