@@ -65,7 +65,7 @@ sign-off check.
 Sign-off checks on the clock round's database
 ---------------------------------------------
 
-In the next session, the flow's GDS step wrote the clock round's GDS
+Afterwards, the flow's GDS step wrote the clock round's GDS
 (``make do-gds`` of the flow with ``FLOW_VARIANT=eco_clock``, under four minutes), and
 sign-off ran twelve of its layout checks on the clock round's routed
 database with 2.7 nF of decap (``signoff run --only
