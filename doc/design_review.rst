@@ -87,9 +87,12 @@ R15  at a lead of 0.16 to 0.64 ns the SRAM data inputs (0.98 ns of   serious   t
      hold at the slow corner) still need a delay cell each, and                registers' mean                                     pins, hold cells, setup at
      tables 2 and 3 two                                                                                                            the read-data registers
 R16  a gate is clocked ahead of its registers by its subtree, about  serious   from release 1.2 the level buffer under each queue  run 010: setup at the gate
-     0.57 ns at the slow corner, and the queue entry-counter gate              entry gate with up to three leaves drives the       enables; run 017 and
-     enables missed by 0.67 ns before repair                                   gate's clock pin instead, as ``sg13g2_buf_1``       run 018: the enables at the
-                                                                                                                                   clock tree and at sign-off
+     0.57 ns at the slow corner, and the queue entry-counter gate              entry gate with up to three leaves drives the       enables; run 017 and run
+     enables missed by 0.67 ns before repair                                   gate's clock pin instead, as ``sg13g2_buf_1``       018: the enables at the
+                                                                                                                                   clock tree; run 020: worst
+                                                                                                                                   address-gate enable +0.239
+                                                                                                                                   ns at sign-off (release 1.1:
+                                                                                                                                   +0.108 ns)
 R17  register arrivals 0.66 ns early and 0.40 ns late around the     moderate  the ungated port registers get delay cells to the   run 010: port skew at three
      mean against the 0.5 ns port budget                                       gated registers' mean; from commit f073d4d the      corners; run 014: the core
                                                                                core reset synchronizer's too (0.62 ns early in     reset synchronizer
@@ -135,29 +138,33 @@ D2   the quiet-net capacitance is 0.94 nF, not 0.75, and the cell    moderate  0
 D3   the drop map that ranks the free sites is flat (0.05% worst),   serious   Metal1 takes its rails' resistance for the grid     run 017: 0.21% worst with it
      since the fitted wire values give Metal1 no resistance                    analysis, and the fitted values are read again      in the route stage
                                                                                after it
-D4   the ECO places the decaps again on a new drop map, beside       serious   not taken: the ECO removes the wiring of every      run 018 and run 019: the
-     clock wiring that stays as routed                                         signal net, clock nets included, before it routes   ECO places 2.7 nF again;
-                                                                               again, so its decaps are placed before a detailed   sign-off DRC not yet run
+D4   the ECO places the decaps again on a new drop map, beside       serious   not taken: the ECO removes the wiring of every      run 018 and run 019: the ECO
+     clock wiring that stays as routed                                         signal net, clock nets included, before it routes   places 2.7 nF again; run
+                                                                               again, so its decaps are placed before a detailed   020: sign-off DRC clean
                                                                                route as in the flow
 D5   rows filled to the last site leave no room for the antenna      moderate  open: no share of each region is held free; the     run 018: 11 diodes placed
-     diodes of the route and of the ECO's antenna rounds                       route's and the ECO's antenna counts are read       beside the decaps; sign-off
-                                                                                                                                   antenna check not yet run
-D6   no route with decaps had finished, and LVS and the routing      moderate  a detailed route with 83,897 decaps; sign-off's     run 018: zero violations
-     time with them were unmeasured                                            LVS on the database with decaps                     in 48 min, sign-off LVS
-                                                                                                                                   passed on the routed base
-C1   the lifted buffers switch at idle, as ``sg13g2_buf_8`` about    serious   each lifted buffer becomes an ``sg13g2_buf_1``,     open: idle power not yet
-     10 uW each, 1.9 mW for 199, which takes the idle ratio over               which drives one clock pin                          measured
+     diodes of the route and of the ECO's antenna rounds                       route's and the ECO's antenna counts are read       beside the decaps; run 020:
+                                                                                                                                   sign-off antenna check
+                                                                                                                                   passes
+D6   no route with decaps had finished, and LVS and the routing      moderate  a detailed route with 83,897 decaps; sign-off's     run 018: zero violations in
+     time with them were unmeasured                                            LVS on the database with decaps                     48 min, sign-off LVS passed
+                                                                                                                                   on the routed base; run 020:
+                                                                                                                                   LVS and DRC pass at sign-off
+C1   the lifted buffers switch at idle, as ``sg13g2_buf_8`` about    serious   each lifted buffer becomes an ``sg13g2_buf_1``,     run 020: idle 13.6% of full
+     10 uW each, 1.9 mW for 199, which takes the idle ratio over               which drives one clock pin                          load (release 1.1: 12.9%)
      15%
-C2   the lift gains little at the enables (0.155 ns in the first     moderate  the lift is timed at the lifted gates in the clock  run 018: -0.477 to
-     probe), and the K-bank count gates, the worst enables, are not            stage's log, before and after; the K-bank count     -0.388 ns before repair;
-     lifted; hold at the enables loses the same amount                         gates keep their subtree                            sign-off not yet run
+C2   the lift gains little at the enables (0.155 ns in the first     moderate  the lift is timed at the lifted gates in the clock  run 018: -0.477 to -0.388 ns
+     probe), and the K-bank count gates, the worst enables, are not            stage's log, before and after; the K-bank count     before repair; run 020: a
+     lifted; hold at the enables loses the same amount                         gates keep their subtree                            K-bank count gate is the
+                                                                                                                                   worst endpoint at sign-off,
+                                                                                                                                   +0.070 ns
 
 C3   re-clocking a late gate undoes a lift and leaves a buffer that  moderate  lifted gates are not re-clocked, a leaf that        run 017: the stage stops on
      drives nothing                                                            drove only a re-clocked gate is removed, and the    a buffer without loads, none
                                                                                stage stops on a tree buffer without loads          left
-C4   nothing repairs the clock on the routed wires, though routed    serious   a clock round of the ECO sizes tree drivers in      run 018: three pins at
-     trees read 267 to 494 ps of clock-pin slew in earlier runs,               place and buffers clock pins over 0.21 ns on the    0.199 to 0.334 ns typical
-     and the ECO reports the slow corner's slew only                           routed extraction, and is routed and extracted      without it; run 019: 0.134
-                                                                               before the timing round                             ns worst after it, by own
-                                                                                                                                   reading; sign-off not yet run
+C4   nothing repairs the clock on the routed wires, though routed    serious   a clock round of the ECO sizes tree drivers in      run 018: three pins at 0.199
+     trees read 267 to 494 ps of clock-pin slew in earlier runs,               place and buffers clock pins over 0.21 ns on the    to 0.334 ns typical without
+     and the ECO reports the slow corner's slew only                           routed extraction, and is routed and extracted      it; run 020: 125.3 ps worst
+                                                                               before the timing round                             at sign-off
+
 ===  ==============================================================  ========  ==================================================  ============================

@@ -9,8 +9,9 @@ copy separately. The ports and registers are specified in the interface
 description (DIRC PID engine interface), and the design itself in the
 specification (DIRC PID engine).
 
-The block is signed off (run 016, the database of run 015 rebuilt by one
-``make signoff`` from a clean checkout). The checks that are left to the
+The block is signed off as release 1.2 (run 020, one ``make signoff``
+from a clean checkout); release 1.1 (runs 015 and 016) had no decap
+cells. The checks that are left to the
 chip are listed at the end of this page. Figures measured on a layout
 name their run, as listed in the run table (Runs).
 
@@ -148,33 +149,33 @@ halfway between the ``VDD`` straps. Connect each crossing of a strap with a
 stripe of the same net.
 
 The static IR drop inside the block must stay within 3% of the supply on each
-rail, counted from the strap crossings to the cell and SRAM pins. Run 015
-measured 0.82% on ``VSS`` and 1.20% on ``VDD`` at full-load power, fed at the
+rail, counted from the strap crossings to the cell and SRAM pins. Run 020
+(release 1.2) measured 0.70% on ``VSS`` and 0.63% on ``VDD`` at full-load power, fed at the
 chip strap crossings of each net, with
 the ``VDD`` straps from 50 um above the core's south edge. The analysis takes
 each crossing as an ideal source. The chip's drop from its bumps to the
 crossings therefore comes on top of the block's, and your grid must keep it
 within the chip's share of the supply budget.
 
-The power of one copy in run 015, from sign-off's power check on the
+The power of one copy in run 020 (release 1.2), from sign-off's power check on the
 testbench's workloads at the typical corner, is as follows.
 
 ========================================  ==============  ===========
 workload                                  standard cells  whole block
 ========================================  ==============  ===========
-full load, one hit per cycle              66.20 mW        127.73 mW
-idle, configured with no traffic          8.56 mW         8.56 mW
-25% hit occupancy, one hit in 4 cycles    24.60 mW        28.62 mW
+full load, one hit per cycle              66.33 mW        127.86 mW
+idle, configured with no traffic          9.00 mW         9.00 mW
+25% hit occupancy, one hit in 4 cycles    24.94 mW        28.96 mW
 ========================================  ==============  ===========
 
 The SRAMs take 61.53 mW at full load (an estimate from the kit's Liberty
-views) and the clock trees 18.77 mW (run 015).
+views) and the clock trees 19.06 mW (run 020).
 ``make views`` writes one report per workload next to the views.
 
-The signed-off database (release 1.1) holds plain filler cells only. From
-release 1.2 on, which is not signed off yet, the flow places 2.7 nF of the
-kit's decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) before detailed
-routing, where the grid analysis reads the most drop (run 018). That budget holds the droop from the charge of the
+Release 1.1 holds plain filler cells only. From release 1.2 on, the
+signed-off database holds 2.7 nF of the kit's decap cells (``sg13g2_decap_8``
+and ``sg13g2_decap_4``, 84,010 cells in run 020), placed before detailed
+routing where the grid analysis reads the most drop. That budget holds the droop from the charge of the
 clock tree and the registers at each rising edge (271 pF at full load) to
 about 7% of the supply, together with the quiet nets' capacitance. It does
 not cover the SRAMs, whose charge is drawn inside the macros, nor the
@@ -205,27 +206,27 @@ Insertion delay
 ~~~~~~~~~~~~~~~
 
 The mean clock arrival at the block's registers, from sign-off's extraction
-of run 015, is as follows. The timing views carry the same latency.
+of run 020, is as follows. The timing views carry the same latency.
 
 ============  =======  =========
 clock         corner   mean (ns)
 ============  =======  =========
-``core_clk``  slow     2.342
-``core_clk``  typical  1.475
-``core_clk``  fast     0.990
-``cfg_clk``   slow     0.715
-``cfg_clk``   typical  0.447
-``cfg_clk``   fast     0.297
+``core_clk``  slow     2.339
+``core_clk``  typical  1.478
+``core_clk``  fast     0.995
+``cfg_clk``   slow     0.718
+``cfg_clk``   typical  0.450
+``cfg_clk``   fast     0.298
 ============  =======  =========
 
-Inside the block the ``core_clk`` registers spread from 1.53 to 3.04 ns at
-the slow corner (5% to 95% within 2.10 to 2.76 ns, run 015, the project's
+Inside the block the ``core_clk`` registers spread from 1.50 to 3.09 ns at
+the slow corner (5% to 95% within 2.09 to 2.78 ns, run 020, the project's
 clock check on the flow's parasitics). The SRAM clock pins are tapped about
 0.9 ns ahead of the registers' mean on purpose (0.58 to 0.96 ns in run 010;
 not measured again since). The spread lies inside the block and does not
 concern your tree. The port registers lie within 0.5 ns of the mean at every
-corner (0.387 ns worst, table 3's read-data registers at the slow corner,
-run 015).
+corner (0.493 ns worst, table 3's read-data registers at the slow corner,
+run 020; 0.387 ns in release 1.1).
 
 Port timing
 -----------

@@ -32,6 +32,8 @@ run  stage reached                  commit   WNS (ns)              TNS (ns)    h
      stopped in the ECO                      (f)
 019  ECO clock and timing rounds    853e213  --                    --          --            --        0           --
      on run 018's flow, unfinished
+020  make signoff, clean clone,     2fca610  +0.070 (c)            0.000 (c)   +0.024 (c)    0         0           1,565,203
+     signed off as release 1.2
 ===  =============================  =======  ====================  ==========  ============  ========  ==========  ===============
 
 (a) before the clock tree, at the SRAM inputs. (b) trial global route. The DRC
@@ -52,11 +54,12 @@ extraction, after its repairs and before its route.
 it is written by ``signoff run signoff/dirc_pid.toml --record``. Run 015
 wrote it from the main checkout (commit 2654f47); run 016's ``make signoff``
 with ``--record`` rewrote it from a clean clone of 035634c with the same
-content.
+content, and run 020's (release 1.2) from a clean clone of 2fca610.
 
 ``runs/013-eco.rst``, ``runs/014-clean.rst``, ``runs/015-clean.rst`` and
 ``runs/016-clean.rst`` record the ECO's sign-off runs; runs 015 and 016 were
-recorded with ``--record``.
+recorded with ``--record``. ``runs/020-clean.rst`` records release 1.2's
+``make signoff`` with ``--record``, its release run and its views.
 
 ``runs/011-views.rst`` records the hand-off views and the three power results
 built from run 010's database; ``runs/015-clean.rst`` those of run 015's.
