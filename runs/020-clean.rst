@@ -130,8 +130,10 @@ core_clk tree cells above / below gates     321 / 2,919             502 / 2,738
 Idle power rises by 0.44 mW, 0.7 points of the ratio. The 181 lifted
 ``sg13g2_buf_1`` buffers now switch above their gates at idle (review
 finding C1 estimated 1.9 mW had they been ``sg13g2_buf_8``), and the decap
-leakage is 0.06 mW of the rise; how the rest splits between the lifted
-buffers and the rest of the changed tree was not measured.
+leakage is 0.06 mW of the rise. The idle report's clock tree (buffers and
+gates) reads 6.74 mW against release 1.1's 6.36 mW, so the tree holds
+0.38 mW of the rise; how that splits between the lifted buffers and the
+other tree changes was not separated.
 
 Setup and R16
 -------------
@@ -174,4 +176,45 @@ cells, 2,700 pF). By 4 by 4 tiles of the core, the four middle tiles hold
 68 to 85% of their free sites in decap, the west corner tiles 9 and 11% and
 the east corner tiles 55 and 66%.
 
-@@RELEASE@@
+Release run and views
+---------------------
+
+The same clone was then pulled to commit f97c45b, which brings the record
+that this run wrote, its pictures and run 019's record; none of them is an
+input of a flow stage. The stage stamps found every stage's inputs
+unchanged and no stage ran again; only the flow's finish target merged the
+base variant's GDS again, which the signed-off timing round does not use.
+
+``make signoff NUM_CORES=11 SIGNOFF_FLAGS=--release`` ran the release bars
+on the same database, the comparison with the record included::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS dirc_pid: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The own checks passed 6 of 6 again, and the command ended with status 0
+after about 25 minutes.
+
+Beside it, ``make views NUM_CORES=4`` built every view and the three power
+reports in about 13 minutes, and the views check passed 66 of 66 items: the
+GDS equals the timing round's, the abstract's pins, edges, supply pins and
+antenna areas (228 pins with gate area and 133 with diffusion area; 22
+inputs that no gate reads) agree with the database, and the Liberty views
+agree with flat timing within 0.01 ps for setup and hold arcs and 0.19 ps
+for clock-to-output arcs at no load, at every corner. ``make views-faults NUM_CORES=4``,
+afterwards, caught 10 of 10 damaged copies of these views (about 12 minutes).
+
+Power, from the three reports (``signoff``'s power check in mode ``func``
+at the typical corner, 100% of the pins annotated; the decap leakage from
+the typical Liberty, given apart from the totals):
+
+=========================  ==========  ==============  ==========  ==========  ==========
+workload                   total       standard cells  SRAMs       clock tree  decap
+=========================  ==========  ==============  ==========  ==========  ==========
+full load (``workload``)   127.86 mW   66.33 mW        61.53 mW    19.06 mW    0.060 mW
+idle (``idle``)            9.00 mW     9.00 mW         0.00 mW     6.74 mW     0.060 mW
+25% hits (``quarter``)     28.96 mW    24.94 mW        4.03 mW     9.94 mW     0.060 mW
+=========================  ==========  ==============  ==========  ==========  ==========
+
+Idle 13.6% (at most 15%), 25% hits 37.6% (at most 45%), flops behind clock
+gates 95.7% (9,526 of 9,957; at least 90%).

@@ -9,102 +9,100 @@ closes, the engine sends the four window counts and the best hypothesis east,
 exactly 44 cycles after the close. The block is built for IHP SG13G2 at
 120 MHz with eight track slots.
 
-![routed layout, run 015](runs/015-route.png)
+![routed layout, run 020](runs/020-route.png)
 
 ## Status
 
-The released and signed-off database is **release 1.1**, run 016: a clean
-clone of commit 035634c, with an empty build folder and an empty HOME, ran
+The released and signed-off database is **release 1.2**, run 020: a clean
+clone of commit 2fca610, with an empty build folder and an empty HOME, ran
 `make signoff NUM_CORES=11 SIGNOFF_FLAGS=--record` in one command
-(3 h 47 min) and sign-off gave SIGNOFF PASS with 29 checks, the lock check
-among them; the own checks passed 6 of 6 (`runs/016-clean.rst`). Release 1.1
-builds from commit 035634c with that command. Its database is byte for byte
-run 015's, so run 015's figures and pictures stand for it.
-
-The flow on `main` is the **release 1.2 candidate, not signed off**. It
-changes the layout and the flow, not the RTL or the outline:
+(4 h 13 min) and sign-off gave SIGNOFF PASS with 29 checks, the lock check
+among them; the own checks passed 6 of 6 (`runs/020-clean.rst`). Release 1.2
+builds from commit 2fca610, or any later commit of `main` that changes no
+flow input, with that command. It changes the layout and the flow, not the
+RTL or the outline:
 
 - The clock tree is finished before routing: tree drivers sized, late gates
   clocked one level earlier and slow clock pins buffered on the fitted
   estimates at the clock-tree stage (`flow/cts_repair.tcl`).
 - Review finding R16: the level buffer under each queue entry gate with up
   to three leaves drives the gate's clock pin instead, as `sg13g2_buf_1`
-  (181 of 208 gates); their enables gain 0.089 ns before repair (run 018).
+  (181 of 208 gates). At sign-off the worst queue address-gate enable reads
+  +0.239 ns against release 1.1's +0.108 ns.
 - 2.7 nF of the kit's decap cells are placed before detailed routing
-  (`flow/decap.tcl`), a budget derived in `doc/plan.rst`, "Decoupling"; the
-  decap report and picture come from `scripts/decap_report.tcl` and
-  `scripts/decap_picture.tcl` (`runs/018-decap.png`).
+  (`flow/decap.tcl`), a budget derived in `doc/plan.rst`, "Decoupling": 84,010
+  cells in 57.5% of the free sites, 60 uW of leakage (`scripts/decap_report.tcl`,
+  picture `runs/020-decap.png` from `scripts/decap_picture.tcl`). Sign-off's DRC
+  and LVS pass with them.
 - The ECO runs in two rounds with distinct jobs (`make eco_clock`, then
   `make eco`): the clock round sizes tree drivers in place and buffers clock
   pins still over their slew on sign-off's extraction of the routed
-  database, and is routed and extracted before the timing round repairs
-  setup and hold.
+  database (three pins in run 020), and is routed and extracted before the
+  timing round repairs setup and hold on data paths only.
 
-What is open for release 1.2:
+What is open:
 
-- Run 018, a clean `make signoff` of commit c5e5add (the candidate with a
-  single ECO round that changes no clock net), routed with the decaps and
-  no overflow, but its routed database left three register clock pins at
-  0.199 to 0.334 ns at the typical corner against the 0.15 ns limit. The
-  clock round of the ECO was added for them (commit 438508b). Run 018 was
-  stopped in its ECO, and its sign-off was not run (`runs/018-clean.rst`).
-- Run 019, `make signoff` of commit 853e213 on run 018's flow databases
-  (whose inputs are unchanged, which the stage stamps confirmed), buffered
-  the three pins in the clock round; sign-off's extraction of its route reads
-  0.134 ns worst at the typical corner by the project's own reading, and the
-  timing round then repaired setup to +0.159 ns and hold to +0.031 ns before
-  its route (`runs/019-eco.rst`). Sign-off's LVS alone passed on run 018's
-  routed base database with the decap cells (11 of 11 items). It did not finish within the session, so
-  the candidate has no sign-off run, no record, no release run and no views,
-  and the targets below remain release 1.1's. The next step is one clean
-  `make signoff` of `main` with `--record`, then `--release` and
-  `make views`.
+- Setup at sign-off, +0.070 ns, is 0.038 ns below release 1.1's. The worst
+  endpoint is now a K-bank queue count-gate enable; those gates have five
+  leaves and are not lifted, and the timing round's route lost 0.089 ns
+  against its own reading there (`runs/020-clean.rst`, "Setup and R16").
+  Hold, +0.024 ns, is 0.009 ns better.
+- The port-register skew of `core_clk` at the slow corner is 0.493 ns
+  against its 0.5 ns limit (release 1.1: 0.387 ns). The clock-tree stage
+  moves table 3's read-data gate onto a trunk net whose route reaches it
+  with about 0.2 ns of wire delay (`runs/020-clean.rst`, "Port-register
+  skew"); nothing in the flow yet bounds that wire.
+- Idle power is 13.6% of full load (release 1.1: 12.9%), within the 15%
+  bar. The clock tree holds 0.38 mW of the 0.44 mW rise; its split between
+  the lifted buffers and the other tree changes was not separated.
 - The review of the change (`doc/design_review.rst`, "Decoupling and the
   finished clock tree") leaves open a dynamic analysis of the grid, the
   SRAMs' and the supply tolerance's share of the droop budget (D1), the
   decap cells' capacitance at edge rates (D2) and a free share of sites
   for antenna diodes in each region (D5).
-- A stricter copy of the kit's antenna deck finds three nets at a ratio of
+- A stricter copy of the kit's antenna deck found three nets at a ratio of
   201.8 against 200 inside the kit's SRAM layouts of release 1.1, none on
-  the block's wiring (`runs/016-clean.rst`); sign-off's antenna and DRC
-  checks pass.
+  the block's wiring (`runs/016-clean.rst`); it was not run on release 1.2.
+  Sign-off's antenna and DRC checks pass.
+
+Release 1.1 (run 016) builds from commit 035634c with the same command.
 
 The RTL, reference model and testbench are complete at full size, and the
 testbench passes all ten runs with full coverage and the mutant bars.
 
 ## Targets and results
 
-The figures are release 1.1's. Sign-off figures come from the record run
-inside `make signoff` of run 016 (clean clone of commit 035634c, second ECO
-round; `runs/signoff.csv`,
-`runs/016-clean.rst`); its database is byte for byte run 015's, and every
-figure below equals run 015's. The power figures come from `make views` on
-the same database in the same clone. Bench figures come
-from the same sign-off run.
+The figures are release 1.2's. Sign-off figures come from the record run
+inside `make signoff` of run 020 (clean clone of commit 2fca610, the ECO's
+timing round after its clock round; `runs/signoff.csv`,
+`runs/020-clean.rst`). The idle and 25% power figures come from the own
+checks of the same command, on the same database. Bench figures come from
+the same sign-off run.
 
 | target | requirement | measured | run | status |
 |---|---|---|---|---|
-| core clock | 120 MHz (8.333 ns), slow corner, 5% OCV, 250 ps | setup +0.108 ns in mode func (extracted, maximum RC); +2.61 ns typical, +3.11 ns fast | 016 | met |
-| hold | every corner, both modes | +0.015 ns at the fast corner, +0.062 ns typical, +0.130 ns slow | 016 | met |
-| register-port clock | 30 MHz | no violating path | 016 | met |
-| slew, capacitance, fanout | Liberty's and the SDC's; a buffer at each port | no pin over at any corner; a buffer at each port | 016 | met |
-| clock-pin slew | 150 ps at typical | 133.2 ps, no pin over | 016 | met |
-| port-register skew | 2% of the period or 300 ps (500 ps with macros) | 0.387 ns at the slow corner (table 3's read data), 0.257 ns typical, 0.174 ns fast | 016 | met |
+| core clock | 120 MHz (8.333 ns), slow corner, 5% OCV, 250 ps | setup +0.070 ns in mode func (extracted, maximum RC); +2.69 ns typical, +3.14 ns fast | 020 | met |
+| hold | every corner, both modes | +0.024 ns at the fast corner, +0.060 ns typical, +0.095 ns slow | 020 | met |
+| register-port clock | 30 MHz | no violating path | 020 | met |
+| slew, capacitance, fanout | Liberty's and the SDC's; a buffer at each port | no pin over at any corner (tightest: an SRAM address pin of the K bank, 0.589 ns against 0.595 ns at the slow corner); a buffer at each port | 020 | met |
+| clock-pin slew | 150 ps at typical | 125.3 ps, no pin over | 020 | met |
+| port-register skew | 2% of the period or 300 ps (500 ps with macros) | 0.493 ns at the slow corner (table 3's read data; 7 ps of margin, see Status), 0.346 ns typical, 0.248 ns fast | 020 | met |
 | throughput | 1 hit per cycle at the rated load | `hits_per_cycle` 1.0, `increments_per_hypothesis` 1.0 | bench `workload` | met |
 | dropped increments at the rated load | 0 | `dropped_increments` 0 | bench `workload` | met |
 | close-to-PID latency | fixed, at most 64 cycles | 44 cycles in every run, spread 0 | bench, all runs | met |
-| logic cells | about 32,000 (locked limit 149,000) | 78,647 | 016 | over the estimate, within the limit; see below |
-| outline | 1.6:1 at 53%; die at most 4,409,000 um2 | 2,628.48 x 1,640.52 um core; die 4,408,555 um2 | 016 | met |
-| flops behind clock gates | at least 90% | 95.7% (9,526 of 9,957) | 016 | met |
-| scan chains | per domain, about 700 at most | 14 chains of 658 and one of 651 on core_clk, one of 94 on cfg_clk, shift simulated on the routed netlist | 016 | met |
-| coverage | 90% lines and branches | 100% and 100% | 016 | met |
-| mutants | 85% of all, 70% of control | 100%, 95% of control | 016 | met |
-| routing and antennas | clean | no router violation, open or short; no antenna violation | 016 | met |
-| DRC, LVS | clean | the kit's deck clean; LVS clean, the SRAMs as the kit's black boxes | 016 | met |
-| IR drop | 3% per rail | 1.20% (VDD) and 0.82% (VSS) at full-load power, fed at the chip strap crossings | 016 | met |
-| idle power | at most 15% of full load | 12.9% (8.56 mW of standard-cell power against 66.20 mW) | 016 | met |
-| 25% load power | at most 45% of full load | 37.2% (24.60 mW) | 016 | met |
-| full-load power | reported | 127.73 mW total, 61.53 mW SRAMs (an estimate from the kit's views), 18.77 mW clock tree, typical corner | 016 | reported |
+| logic cells | about 32,000 (locked limit 149,000) | 78,647 | 020 | over the estimate, within the limit; see below |
+| outline | 1.6:1 at 53%; die at most 4,409,000 um2 | 2,628.48 x 1,640.52 um core; die 4,408,555 um2 | 020 | met |
+| flops behind clock gates | at least 90% | 95.7% of 9,957 | 020 | met |
+| scan chains | per domain, about 700 at most | 14 chains of 658 and one of 651 on core_clk, one of 94 on cfg_clk, shift simulated on the routed netlist | 020 | met |
+| coverage | 90% lines and branches | 100% (704 of 704) and 100% (217 of 217) | 020 | met |
+| mutants | 85% of all, 70% of control | 100%, 95% of control | 020 | met |
+| routing and antennas | clean | no router violation, open or short; no antenna violation | 020 | met |
+| DRC, LVS | clean | the kit's deck clean with the decap cells; LVS clean, the SRAMs as the kit's black boxes | 020 | met |
+| IR drop | 3% per rail | 0.63% (VDD) and 0.70% (VSS) at full-load power, fed at the chip strap crossings | 020 | met |
+| decoupling capacitance | a budget from the full-load charge a cycle and the droop allowed (`doc/plan.rst`, "Decoupling"): 2.7 nF | 2,700 pF in 84,010 decap cells, 57.5% of the free sites, 60.1 uW of leakage at the typical corner | 020 | met |
+| idle power | at most 15% of full load | 13.6% (9.00 mW of standard-cell power against 66.33 mW) | 020 | met |
+| 25% load power | at most 45% of full load | 37.6% (24.94 mW) | 020 | met |
+| full-load power | reported | 127.86 mW total, 61.53 mW SRAMs (an estimate from the kit's views), 19.06 mW clock tree, typical corner | 020 | reported |
 
 The logic cell count is over twice the requirements' early estimate of about
 32,000. The four coalescing queues and the four lanes hold most of the logic
@@ -123,21 +121,19 @@ for review finding S7 (commits e946cee and 6a9ce9f); the freeze stands at
 to `build/views` (they are generated, not committed): GDS, LEF with each
 signal pin's antenna areas, Liberty and SPEF at the slow, typical and fast
 corners, the final netlist, standalone SDC for `func` and `shift`, and the
-power reports of the three workloads. In run 016's clone, after its
+power reports of the three workloads. In run 020's clone, after its
 `make signoff`, `make views` built every view and report and its check
-passed 66 of 66 items; `make views-faults` caught 10 of 10 damaged
-copies
-(`runs/016-clean.rst`).
+passed 66 of 66 items; `make views-faults` caught 10 of 10 damaged copies (`runs/020-clean.rst`, "Release run
+and views").
 
-**Release 1.1** is the signed-off database of runs 015 and 016 (the second
-ECO round; run 016 rebuilt it byte for byte from a clean clone of commit
-035634c). In the same clone, `make signoff SIGNOFF_FLAGS=--release` passed
-the release bars with the record comparison: SIGNOFF PASS, 30 checks
-(`runs/016-clean.rst`, "Release run and views"). Release 1.1 is marked at
-the commit that adds this paragraph. Release 1.2 is not marked: its candidate on `main` has no sign-off run
-yet (see Status). Release 1.0 stays as marked before:
-run 010 of commit 33824e0's flow, not signed off, with the open items of
-`runs/010-route.rst`.
+**Release 1.2** is the signed-off database of run 020 (the ECO's timing
+round after its clock round, with decap). In the same clone,
+`make signoff SIGNOFF_FLAGS=--release` passed
+the release bars with the record comparison: SIGNOFF PASS, 30 checks. Release 1.2 is marked
+at the commit that adds this paragraph. Release 1.1 stays as marked before:
+the database of runs 015 and 016, which builds from commit 035634c
+(`runs/016-clean.rst`). Release 1.0 is run 010 of commit 33824e0's flow,
+not signed off, with the open items of `runs/010-route.rst`.
 
 The design is one flat level, so the flat timing of the hierarchy is the
 level's own timing from `signoff`.
