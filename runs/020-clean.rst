@@ -164,6 +164,20 @@ reaches the gate about 0.45 mm away with about 0.2 ns of wire delay and a 0.43 n
 edge. The margin of 7 ps is the thinnest of the sign-off figures; it is
 listed as open in the README.
 
+Electrical margin
+-----------------
+
+The tightest electrical figure at sign-off is the slew at
+``u_bank_k.u_ram.g_sram256.u_sram/A_ADDR[2]``, 0.589 ns against the
+SRAM view's 0.595 ns at the slow corner; release 1.1's tightest pin read
+0.424 ns. Timing of the path on both extractions shows the last repeater
+before the pin: here ``wire45648`` (``sg13g2_buf_8``) drives 0.316 pF of
+wire to the pin (0.559 ns edge at the pin at that path's arrival, 0.201 ns of
+wire delay); in release 1.1, ``wire45657`` stood near the pin and drove
+0.100 pF (0.153 ns). Placement is the same in both runs, so the repeater
+came from a later repair stage; which one was not traced. The path has
+5.8 ns of setup slack, so a repeater at the pin costs nothing.
+
 Pictures
 --------
 

@@ -38,7 +38,7 @@ RTL or the outline:
   `make eco`): the clock round sizes tree drivers in place and buffers clock
   pins still over their slew on sign-off's extraction of the routed
   database (three pins in run 020), and is routed and extracted before the
-  timing round repairs setup and hold on data paths only.
+  timing round repairs setup and hold without changing a clock net.
 
 What is open:
 
@@ -52,6 +52,12 @@ What is open:
   moves table 3's read-data gate onto a trunk net whose route reaches it
   with about 0.2 ns of wire delay (`runs/020-clean.rst`, "Port-register
   skew"); nothing in the flow yet bounds that wire.
+- The tightest electrical figure is an address pin of the K bank's SRAM,
+  0.589 ns of slew against its 0.595 ns limit at the slow corner (release
+  1.1's tightest pin: 0.424 ns). The last repeater before the pin,
+  `wire45648`, drives 0.316 pF of wire to it, where release 1.1's
+  `wire45657` stood near the pin and drove 0.100 pF; the path has 5.8 ns
+  of setup slack (`runs/020-clean.rst`, "Electrical margin").
 - Idle power is 13.6% of full load (release 1.1: 12.9%), within the 15%
   bar. The clock tree holds 0.38 mW of the 0.44 mW rise; its split between
   the lifted buffers and the other tree changes was not separated.
