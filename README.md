@@ -145,9 +145,10 @@ The design is one flat level, so the flat timing of the hierarchy is the
 level's own timing from `signoff`.
 
 `make ci` runs the bench checks beside the flow through placement. A clean
-clone of commit 853e213 ran `.ci/run` (the flow on eight threads, the bench
-checks on four) with an empty HOME and passed 12 of 12 steps in 37 minutes
-54 seconds, at a lower priority beside two flow runs on the same machine;
+clone of commit 2160d12 ran `.ci/run` (the flow on eight threads, the bench
+checks on four) with an empty HOME and passed 12 of 12 steps in 20 minutes
+2 seconds, beside a one-thread antenna probe; commit 853e213 took 37 minutes
+54 seconds at a lower priority beside two flow runs on the same machine;
 commit 25c06b3 took 24 minutes 37 seconds beside a three-job views fault run,
 and commit d29c64a, with the flow on four threads and the bench checks on
 two, ran alone in 19 minutes 20 seconds.
