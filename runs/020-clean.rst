@@ -178,6 +178,19 @@ wire delay); in release 1.1, ``wire45657`` stood near the pin and drove
 came from a later repair stage; which one was not traced. The path has
 5.8 ns of setup slack, so a repeater at the pin costs nothing.
 
+Antenna probe with a stricter deck
+----------------------------------
+
+The copy of the kit's antenna deck that gives no credit to a diode joined
+only by a higher metal (``runs/016-clean.rst``) ran on this run's GDS
+(one thread, 1,708 s). It reported one net, at a cumulative Metal1 and
+Metal2 ratio of 201.8 against 200 (rule Ant.b, two gates, each reported for
+six layers), at x 2,224.9 um and y 1,559 to 1,562 um, inside the kit's
+layout of ``u_bank_e.u_ram.g_sram256.u_sram``, and none on the block's own
+wiring. Release 1.1's probe reported three such nets, this one among them.
+Sign-off's antenna check and the kit's deck pass it. The probe is not part
+of ``make signoff``.
+
 Pictures
 --------
 

@@ -66,10 +66,12 @@ What is open:
   SRAMs' and the supply tolerance's share of the droop budget (D1), the
   decap cells' capacitance at edge rates (D2) and a free share of sites
   for antenna diodes in each region (D5).
-- A stricter copy of the kit's antenna deck found three nets at a ratio of
-  201.8 against 200 inside the kit's SRAM layouts of release 1.1, none on
-  the block's wiring (`runs/016-clean.rst`); it was not run on release 1.2.
-  Sign-off's antenna and DRC checks pass.
+- A stricter copy of the kit's antenna deck, which gives no credit to a
+  diode joined only by a higher metal, finds one net of release 1.2 at a
+  ratio of 201.8 against 200 (two gates), inside the kit's SRAM layout of
+  `u_bank_e`, and none on the block's wiring (`runs/020-clean.rst`; release
+  1.1: three such nets inside SRAM layouts). Sign-off's antenna and DRC
+  checks pass.
 
 Release 1.1 (run 016) builds from commit 035634c with the same command.
 
