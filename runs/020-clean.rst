@@ -10,7 +10,7 @@ decap cells, the ECO's clock round and timing round, the sign-off run with
 2fca610 are those of commit 853e213 (runs 019); later commits changed
 documents, run records and a Makefile comment only. The run started at
 12:37. Beside it ran a four-job sign-off probe of run 019's clock round
-(``runs/019-eco.rst``) until 13:15 and short single-session timing scripts
+(``runs/019-eco.rst``) until 13:15 and short timing scripts
 until 14:00; from then on it ran alone.
 
 Flow
