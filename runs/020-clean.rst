@@ -7,11 +7,11 @@ signoff NUM_CORES=11 SIGNOFF_FLAGS=--record`` in one command: synthesis,
 the flow to the routed database with the finished clock tree and 2.7 nF of
 decap cells, the ECO's clock round and timing round, the sign-off run with
 ``--record`` and the project's own checks. The flow and ECO inputs of
-2fca610 are those of commit 853e213 (runs 019); later commits changed
-documents, run records and a Makefile comment only. The run started at
+2fca610 are those of commit 853e213 (run 019); the commits between them
+changed documents, run records and a Makefile comment only. The run started at
 12:37. Beside it ran a four-job sign-off probe of run 019's clock round
-(``runs/019-eco.rst``) until 13:15 and short timing scripts
-until 14:00; from then on it ran alone.
+(``runs/019-eco.rst``) until 13:15, and short timing scripts of one or two
+threads until 14:00 and during its own checks.
 
 Flow
 ----
