@@ -145,9 +145,12 @@ endpoints of release 1.1, gain 0.131 ns at the worst of them, and
 the worst endpoint is now a count-gate enable of the K bank,
 ``u_bank_k.u_queue.g_entry[10].u_count_gate``. Those gates have five leaves
 and keep their subtree (review finding C2); release 1.1's worst count-gate
-enable read +0.205 ns (``g_entry[20]`` of the same bank). The timing round's setup repair
-took it from -0.036 to +0.159 ns on the clock round's extraction, and the
-route that followed lost 0.089 ns of that, as the second round of release
+enable read +0.205 ns (``g_entry[20]`` of the same bank).
+On the clock round's extraction
+the design's worst was -0.036 ns (this endpoint, in sign-off's slack check
+on run 019's clock round, whose ECO lines are the same); the timing round's
+setup repair took the design's worst to +0.159 ns, and at sign-off after
+its route this endpoint reads 0.089 ns less than that, as the second round of release
 1.1 lost 0.084 ns (+0.192 to +0.108 ns). Hold improved by 0.009 ns.
 
 Port-register skew
