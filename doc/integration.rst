@@ -374,6 +374,30 @@ The shift of all 16 chains was simulated on the routed netlist of run 015. The
 SRAMs are not in the chains, and their built-in self-test pins are tied
 inactive inside the block.
 
+Reading the counters
+--------------------
+
+The seven counters (``OPEN_REFUSED``, ``HIT_REFUSED``, ``CLOSE_REFUSED`` and
+``DROPPED`` 0 to 3) count on while you read them. From release 1.3, read a
+counter and write the value read back to the same address: the write
+subtracts that value, so the events that arrive between the read and the
+write, and those of the write's own cycle, stay in the counter for the next
+read. The values read then add up to every event, as long as no counter
+reaches 65,535 between two reads. To empty a counter, write 0xFFFF; the
+events of that write's cycle remain.
+
+In release 1.2 and earlier a write of any value clears the counter, and the
+events between the read and the write, which take several ``cfg_clk``
+periods through the port's handshake and synchronizers, are lost with those
+of the clearing cycle. Software that writes 0 to clear a counter must write
+0xFFFF from release 1.3 on, since a write of 0 then leaves the counter
+unchanged.
+
+Release 1.3 is an ECO on release 1.2's database. The block has no spare
+cells, so the change uses new cells in the base layers and new wiring: every
+mask changes, while the outline, pins, clock tree and the placement of the
+other cells stay as in release 1.2.
+
 Views
 -----
 

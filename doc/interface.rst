@@ -95,10 +95,10 @@ address           name           type  reset       fields
 ================  =============  ====  ==========  =================================================================================================
 0x0000            STATUS         RW    0           [0] idle (RO). [1] refused, set by a refused access, cleared by writing 1. [2] command held (RO).
 0x0001            COMMAND        WO    --          [3:0] slot to close. Accepted while busy.
-0x0004            OPEN_REFUSED   RO    0           [15:0] refused opens, saturating. A write clears it.
-0x0005            HIT_REFUSED    RO    0           [15:0] refused hits, saturating. A write clears it.
-0x0006            CLOSE_REFUSED  RO    0           [15:0] refused closes and commands, saturating. A write clears it.
-0x0008 + h        DROPPED        RO    0           [15:0] increments of hypothesis h dropped for a full queue, saturating. A write clears it.
+0x0004            OPEN_REFUSED   RO    0           [15:0] refused opens, saturating. A write subtracts, see below.
+0x0005            HIT_REFUSED    RO    0           [15:0] refused hits, saturating. A write subtracts, see below.
+0x0006            CLOSE_REFUSED  RO    0           [15:0] refused closes and commands, saturating. A write subtracts, see below.
+0x0008 + h        DROPPED        RO    0           [15:0] increments of hypothesis h dropped for a full queue, saturating. A write subtracts, see below.
 0x0010 + h        TIME_WINDOW    RW    0x7FFF8000  [15:0] lo, [31:16] hi, signed, for hypothesis h. Idle only.
 0x0014 + h        BIN_WINDOW     RW    0x3F00      [5:0] first bin, [13:8] last bin of hypothesis h. Idle only.
 0x0018            BIN_SCALE      RW    0           [2:0] shift of the bin index. Idle only.
@@ -114,8 +114,14 @@ Here *h* is the hypothesis (0 e, 1 pi, 2 K, 3 p), *a* the table (0 to 3), *p*
 the pixel (0 to 511), *s* the slot and *w* the word within the slot (0 to 31).
 A hypothesis is any of the four, so ``DROPPED`` spans 0x0008 to 0x000B.
 
-Counters saturate at 65,535, and writing any value to a counter clears it,
-whether or not the engine is idle.
+Counters saturate at 65,535. From release 1.3, a write to a counter subtracts
+the written value [15:0] from the count, floored at zero, and the events of the
+same cycle are then added, saturating as before. Bits [31:16] of the written
+value are ignored. Writing back the value just read therefore loses no event,
+and writing 0xFFFF empties the counter but for the events of that cycle. In
+release 1.2 and earlier a write of any value clears the counter, and the
+events of that cycle are lost. Either way the write is accepted whether or not
+the engine is idle.
 
 Table access
 ~~~~~~~~~~~~
@@ -151,5 +157,5 @@ table write and table read by a hit                   cannot meet: writes are ac
 histogram readback and bank update                    cannot meet: readback is accepted only while idle
 increment merge and the entry being retired           the retiring entry takes no merge, and the increment merges into a later entry or creates one
 two increments for one word in one cycle              taken in lane order. The second merges into the entry that the first made or found.
-write to a counter and an event in one cycle          the counter clears, and the event of that cycle is lost from the count
+write to a counter and an event in one cycle          from release 1.3 the written value is subtracted, floored at zero, and the event is added. In release 1.2 and earlier the counter clears, and the event is lost.
 ====================================================  ========================================================================================================================

@@ -652,3 +652,99 @@ and resized cells find free sites next to their pins, and places them again
 to the same budget before it routes. ``scripts/decap_report.tcl`` reports
 the decap of a routed database (cells, capacitance, leakage and share of
 the free sites, in total and by tile).
+
+Counter-write ECO
+-----------------
+
+Release 1.3 changes one function after freeze: a write to a counter
+subtracts the written value, floored at zero, where release 1.2 clears the
+counter (section "Register map" of the interface specification). It is built
+as an ECO on release 1.2's signed-off database, so that the rest of that
+database, which passed sign-off, stays as it was. Release 1.2's sources,
+constraints and flow scripts stay unchanged and still rebuild its database.
+The RTL, reference model and testbench changes are patches in ``eco/``,
+which ``make eco_source`` applies to a copy under ``build/eco/src``, where the
+patched case generator then writes the cases.
+
+RTL change
+~~~~~~~~~~
+
+The written value comes from the access data registers, which sit at the
+south edge of the core beside the table SRAMs, at least 620 um from the
+counters (y 26 to 64 um against 687 to 888 um). Release 1.2's clear already
+takes 5.12 ns from those registers to the counters at the slow corner, and
+the counters' clock arrives 0.475 ns before the access registers' clock, so
+a path from them has 7.3 ns from clock pin to D. A single subtractor behind a
+select of the addressed counter, ahead of each counter's incrementer, came to
+28 levels and missed by 0.69 ns in the netlist alone. Each counter therefore
+subtracts on its own and late: it adds its events first, as before, and
+takes the written value from that sum,
+
+.. math::
+
+   \max(v - w, 0) + e =
+   \begin{cases} e & v < w \\ v + e - w & v \ge w \end{cases}
+
+where *v* is the count, *w* the written value and *e* the events of the
+cycle, so that the written value passes one subtractor, the saturation and
+the final select. The write is already part of each counter's clock-gate
+enable, so no enable changes.
+
+Cone and cells
+~~~~~~~~~~~~~~
+
+The changed registers are the 112 bits of the seven counters. Their fan-in
+cones in the netlist synthesized from the patched RTL, cut at registers and
+ports, hold 1,896 cells (18,640 um2) once synthesis's buffers are passed
+through. The cones start at 162 registers (the access address and data, the
+write and execute flags, the retimed reset, the 112 counter bits and the 15
+event registers) and at ``core_rst_n`` and ``test_mode`` through the reset
+bypass of scan. Each of those 164 registers and ports gets one
+``sg13g2_buf_2`` beside its driver for the new loads, so that its own net
+gains a single load and the new wire to the counters is a new net that the
+repair can buffer. The old cones of the counter registers, 466 cells, become
+dead once the D pins are moved, and are removed.
+
+The counter registers lie in the box x 1,184 to 1,712 um, y 687 to 888 um.
+Filler takes 6,660 um2 of that box, mostly in gaps of one to three sites, and
+decap cells 46,100 um2. The decap cells within 20 um of the box are lifted.
+Each new cell starts at the mean place of the cells that it connects to, and
+is legalized from there with every start cell locked. The lifted decap cells
+then go back under their own names, in their own sites where those are free and in the nearest free sites
+otherwise. The decap capacitance therefore stays exactly as placed.
+
+Route and timing
+~~~~~~~~~~~~~~~~
+
+The new logic is repaired on placement estimates with every start cell and
+every unchanged start net held, so that the repair sizes and buffers only
+what the patch made. Only the changed nets then lose their wiring: the new
+nets, the nets whose pins changed and the nets of removed cells. An
+incremental global route gives them guides, and the detailed route connects
+them and moves the neighbours that it must. Signal routing starts at Metal2,
+so the lifted and moved decap cells meet no routed signal Metal1. In the
+timing ECO of releases 1.1 and 1.2, a route of the changed nets alone left
+about 1,600 violations, 1,132 of them Metal1 spacing, for a cause that was
+not found. Should that recur here, the run record gives the tool's lines and
+the cause, and the wiring of every signal net is removed as in the timing ECO.
+
+Budgets
+~~~~~~~
+
+==================  ==========  =============================================
+figure              budget      basis
+==================  ==========  =============================================
+cells added         2,400       1,896 cone cells, 164 buffers, repair
+cells removed       500         466 cells of the old cones
+cells moved         2,500       lifted decap cells that cannot go back
+nets rerouted       5,000       about 2,300 changed nets and their neighbours
+setup slack         +0.070 ns   release 1.2
+hold slack          +0.024 ns   release 1.2
+decap               2.7 nF      every decap cell kept
+==================  ==========  =============================================
+
+The ECO's sign-off configuration (``signoff/dirc_pid_eco.toml``) includes
+the block's limits, so its bars are the block's own, and holds its database
+to release 1.2's ports, pins, pin order, outline, clock tree and placement.
+Its exceptions list the removed cells and the moved decap cells, generated
+from the ECO's own lists (``scripts/eco_frozen.py``).
