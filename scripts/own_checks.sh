@@ -5,9 +5,11 @@ cd "$(dirname "$0")/.."
 cores="${NUM_CORES:-4}"
 # the signed-off database: the flow's own (base) or the timing ECO's (eco)
 variant="${VARIANT:-eco}"
+config="${CONFIG:-signoff/dirc_pid.toml}"
 results="build/flow/results/ihp-sg13g2/dirc_pid/$variant"
 floorplan=build/flow/results/ihp-sg13g2/dirc_pid/base/2_floorplan.odb
-mkdir -p build/own
+own="build/own/$variant"
+mkdir -p "$own"
 passed=0
 failed=0
 failed_steps=()
@@ -17,7 +19,7 @@ check() {
   local name="$1"
   shift
   echo "own_checks: === $name"
-  if "$@" 2>&1 | tee "build/own/${name// /_}.log"; then
+  if "$@" 2>&1 | tee "$own/${name// /_}.log"; then
     echo "own_checks: pass $name"
     passed=$((passed + 1))
   else
@@ -31,11 +33,12 @@ check "floorplan and scan targets" env PLACED_ODB="$results/6_final.odb" FLOORPL
   openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 check "flops behind clock gates" env DB="$results/6_final.odb" \
   openroad -no_init -no_splash -exit scripts/gated_flops.tcl
-check "four-state reset" scripts/xcheck.sh "$results/6_final.v" build/own/xcheck
+check "four-state reset" scripts/xcheck.sh "$results/6_final.v" "$own/xcheck"
 check "scan shift" scripts/scan_shift.sh "$results/6_final.odb" "$results/6_final.v"
 check "clock insertion and skew" env DB="$results/6_final.odb" SPEF="$results/6_final.spef" \
   openroad -no_init -no_splash -exit scripts/clock_tree.tcl
-check "power ratios" python3 scripts/power_ratios.py "$cores" "variant=$variant"
+check "power ratios" python3 scripts/power_ratios.py "$cores" "variant=$variant" \
+  --config "$config" --out "build/signoff/$variant"
 
 echo "own_checks: failed: ${failed_steps[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -13,10 +13,10 @@ BARS = {"idle": 15.0, "quarter": 45.0}
 GATED_BAR = 90.0
 
 
-def start(name, run, cores, defines, out_root):
+def start(name, run, cores, defines, out_root, config):
     """Start signoff's power check on one workload."""
     out = out_root / ("power-" + name)
-    command = ["signoff", "run", "signoff/dirc_pid.toml", "--only", "power",
+    command = ["signoff", "run", config, "--only", "power",
                "-D", "power_run=" + run, "--out", str(out), "-j", str(cores)]
     for define in defines:
         command += ["-D", define]
@@ -127,6 +127,7 @@ def main():
     parser.add_argument("cores", nargs="?", default="4")
     parser.add_argument("defines", nargs="*", help="NAME=VALUE settings for signoff's [vars]")
     parser.add_argument("--out", default="build/signoff", help="folder of the three runs")
+    parser.add_argument("--config", default="signoff/dirc_pid.toml", help="sign-off configuration")
     parser.add_argument("--reports", help="folder for one report per workload")
     parser.add_argument("--db", help="database for the share of gated flip-flops (with --reports)")
     options = parser.parse_args()
@@ -136,7 +137,7 @@ def main():
     out_root.mkdir(parents=True, exist_ok=True)
 
     # The three runs are independent: run them side by side.
-    runs = {name: start(name, run, options.cores, options.defines, out_root) for name, run in RUNS.items()}
+    runs = {name: start(name, run, options.cores, options.defines, out_root, options.config) for name, run in RUNS.items()}
     for process, _ in runs.values():
         process.wait()
     found = {name: read(name, out) for name, (_, out) in runs.items()}

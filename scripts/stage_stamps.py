@@ -12,7 +12,8 @@ builds them again. Unchanged stages keep their results whatever the dates.
 
 Usage: stage_stamps.py [--adopt] WORK_HOME STAGE [NAME=VALUE ...]
 STAGE is the last stage that the make target builds (synth, floorplan,
-place, cts, route, finish, eco_clock or eco); later stages are left alone. --adopt records
+place, cts, route, finish, eco_clock, eco, eco_rtl or eco_counters); later
+stages are left alone. --adopt records
 the present content as built and removes nothing: it is for a build folder
 whose results are known to come from the present files but that was made
 before stamps existed.
@@ -46,6 +47,9 @@ STAGES = [
                             "flow/hold_fix.tcl", "flow/decap.tcl", "flow/decap_cells.tcl"], "eco_clock"),
     ("eco", "*", [], ["flow/eco.tcl", "flow/antenna_rounds.tcl", "flow/drive_sizing.tcl",
                       "flow/decap.tcl", "flow/decap_cells.tcl"], "eco"),
+    ("eco_rtl", "*", [], ["eco/*.patch"], "eco_rtl"),
+    ("eco_counters", "*", [], ["flow/eco_counters.tcl", "scripts/eco_cone.py", "flow/antenna_rounds.tcl",
+                               "flow/global_route.tcl"], "eco_counters"),
 ]
 
 

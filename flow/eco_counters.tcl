@@ -1,0 +1,479 @@
+# Counter-write ECO on release 1.2's database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(DIRC_ECO_SOURCE)/6_final.odb
+read_sdc $::env(DIRC_ECO_SOURCE)/6_1_fill.sdc
+source $::env(LAYER_PARASITICS_FILE)
+set_propagated_clock [all_clocks]
+if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The timer's own commands give seconds.
+proc report_slack { tag } {
+  puts "eco: $tag: setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns,\
+    hold [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns,\
+    setup TNS [format %.3f [expr {[sta::total_negative_slack_cmd max] * 1e9}]] ns"
+}
+
+# Each signal net's pins with their instances' places, to find afterwards
+# the nets whose wiring no longer fits.
+proc net_signature { net } {
+  set pins {}
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    lappend pins "[$inst getName]/[[$term getMTerm] getName]@[join [$inst getLocation] ,]@[[$inst getMaster] getName]"
+  }
+  foreach term [$net getBTerms] {
+    lappend pins "port/[$term getName]"
+  }
+  return [lsort $pins]
+}
+
+proc is_signal { net } {
+  return [expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}]
+}
+
+# Time on placement estimates: the new nets have no extraction until they
+# are routed, and the resizer stops when it estimates after reading a SPEF.
+estimate_parasitics -placement
+report_slack "release 1.2, placement estimates"
+
+# Record the start
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+array set before {}
+foreach net [$block getNets] {
+  if {[is_signal $net]} {
+    set before([$net getName]) [net_signature $net]
+  }
+}
+
+# Take out the fill cells alone. remove_fillers would take the decap cells
+# too, since their masters are spacers as well. The incremental global route
+# follows every edit from here on.
+set fill 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+    odb::dbInst_destroy $inst
+    incr fill
+  }
+}
+puts "eco: $fill fill cells removed"
+source [file join [file dirname [info script]] global_route.tcl]
+global_route -start_incremental
+
+# Index the registers by their RTL names, without the suffix that synthesis
+# appends after a dollar sign and without the database's escapes. A few carry names that the flow gave them
+# (_300912_ for a counter bit); those are found by the net that their Q
+# drives, which keeps the RTL name.
+set registers [dict create]
+foreach inst [$block getInsts] {
+  if {![string match "sg13g2_*dfrbp*" [[$inst getMaster] getName]]} {
+    continue
+  }
+  set name [string map {\\ ""} [lindex [split [$inst getName] "\$"] 0]]
+  if {[dict exists $registers $name]} {
+    utl::error FLW 960 "two registers are named $name"
+  }
+  dict set registers $name $inst
+}
+proc find_register { name } {
+  if {[dict exists $::registers $name]} {
+    return [dict get $::registers $name]
+  }
+  set net [$::block findNet [string map {[ \\[ ] \\]} $name]]
+  if {$net ne "NULL"} {
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal] && [string match "sg13g2_*dfrbp*" [[[$term getInst] getMaster] getName]]
+          && [[$term getMTerm] getName] eq "Q"} {
+        return [$term getInst]
+      }
+    }
+  }
+  utl::error FLW 961 "register $name is not in the database"
+}
+puts "eco: [dict size $registers] registers indexed"
+
+# Find or make the net of one cone connection. A register or port that the
+# new logic reads gets a buffer of its own beside its driver, so that its
+# start net gains one load and keeps its wiring nearly as it was, and the
+# repair below can buffer the new wire to the counters, which lie up to
+# 650 um from the access registers.
+set new_nets [dict create]
+set taps [dict create]
+proc tap_net { key net x y } {
+  if {![dict exists $::taps $key]} {
+    set index [dict size $::taps]
+    set tap [odb::dbInst_create $::block [$::db findMaster sg13g2_buf_2] eco_tap_$index]
+    set output [odb::dbNet_create $::block eco_tap_$index]
+    [$tap findITerm A] connect $net
+    [$tap findITerm X] connect $output
+    $tap setLocation $x $y
+    $tap setPlacementStatus PLACED
+    dict set ::taps $key [list $tap $output]
+  }
+  return [lindex [dict get $::taps $key] 1]
+}
+
+proc cone_net { word } {
+  lassign $word kind name
+  switch $kind {
+    register {
+      set register [find_register $name]
+      set net [[$register findITerm Q] getNet]
+      if {$net ne "NULL"} {
+        set net [tap_net $word $net {*}[$register getLocation]]
+      }
+    }
+    port {
+      set port [$::block findBTerm $name]
+      set net [$port getNet]
+      if {$net ne "NULL"} {
+        lassign [$port getFirstPinLocation] found x y
+        set net [tap_net $word $net $x $y]
+      }
+    }
+    new {
+      if {![dict exists $::new_nets $name]} {
+        dict set ::new_nets $name [odb::dbNet_create $::block $name]
+      }
+      set net [dict get $::new_nets $name]
+    }
+    default {
+      utl::error FLW 962 "cone connection $word is not supported"
+    }
+  }
+  if {$net eq "NULL"} {
+    utl::error FLW 963 "cone connection $word has no net"
+  }
+  return $net
+}
+
+# Add the cone cells of the patched netlist (scripts/eco_cone.py)
+source $::env(DIRC_ECO_CONE)
+set added {}
+foreach cell $eco_cells {
+  lassign $cell name type pins
+  set master [$db findMaster $type]
+  if {$master eq "NULL"} {
+    utl::error FLW 964 "no master $type"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  foreach {pin word} $pins {
+    [$inst findITerm $pin] connect [cone_net $word]
+  }
+  lappend added $inst
+}
+puts "eco: [llength $added] cone cells added, [dict size $new_nets] nets made,\
+  [dict size $taps] registers and ports buffered"
+
+# Move each counter register's D pin to the new logic
+set old_nets {}
+foreach entry $eco_registers {
+  lassign $entry name word
+  set pin [[find_register $name] findITerm D]
+  lappend old_nets [$pin getNet]
+  $pin disconnect
+  $pin connect [cone_net $word]
+}
+puts "eco: [llength $eco_registers] register D pins moved"
+
+# Sweep the dead logic. A net without loads loses its driver when that is a
+# combinational cell, and the driver's inputs are looked at in turn.
+proc has_load { net } {
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set removed {}
+set pending $old_nets
+while {[llength $pending] > 0} {
+  set net [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  if {[has_load $net]} {
+    continue
+  }
+  set drivers {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      lappend drivers [$term getInst]
+    }
+  }
+  foreach inst $drivers {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"
+        || [regexp {dfrbp|dll|dlh|lgcp|sighold|tie} [$master getName]]} {
+      continue
+    }
+    set inputs {}
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+        lappend inputs [$term getNet]
+      }
+    }
+    lappend removed [$inst getName]
+    odb::dbInst_destroy $inst
+    lappend pending {*}$inputs
+  }
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+set removed [lsort -unique $removed]
+puts "eco: [llength $removed] dead cells removed"
+set removed_file [open $::env(RESULTS_DIR)/removed_cells.txt w]
+puts $removed_file [join $removed "\n"]
+close $removed_file
+
+# Start each new cell at the mean place of the pins that it connects to,
+# with the other new cells where the last pass put them.
+set registers_box [list 0 0 0]
+foreach entry $eco_registers {
+  lassign [[find_register [lindex $entry 0]] getLocation] x y
+  lset registers_box 0 [expr {[lindex $registers_box 0] + $x}]
+  lset registers_box 1 [expr {[lindex $registers_box 1] + $y}]
+  lset registers_box 2 [expr {[lindex $registers_box 2] + 1}]
+}
+set counters_x0 [expr {2**31}]
+set counters_y0 [expr {2**31}]
+set counters_x1 0
+set counters_y1 0
+foreach entry $eco_registers {
+  lassign [[find_register [lindex $entry 0]] getLocation] x y
+  set counters_x0 [expr {min($counters_x0, $x)}]
+  set counters_y0 [expr {min($counters_y0, $y)}]
+  set counters_x1 [expr {max($counters_x1, $x)}]
+  set counters_y1 [expr {max($counters_y1, $y)}]
+}
+set start_x [expr {[lindex $registers_box 0] / [lindex $registers_box 2]}]
+set start_y [expr {[lindex $registers_box 1] / [lindex $registers_box 2]}]
+foreach inst $added {
+  $inst setLocation $start_x $start_y
+}
+for {set pass 0} {$pass < 40} {incr pass} {
+  foreach inst $added {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || ![is_signal $net]} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst} {
+          continue
+        }
+        lassign [$neighbour getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+    if {$count > 0} {
+      $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+    }
+  }
+}
+set relaxed [dict create]
+foreach inst $added {
+  dict set relaxed $inst [$inst getLocation]
+}
+foreach inst $added {
+  $inst setPlacementStatus PLACED
+}
+
+# Lock every start cell for placement and legalization
+proc lock_start_cells {} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::masters [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+
+proc unlock { cells } {
+  foreach inst $cells {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Make room beside the counters. Their gaps are mostly one to three sites
+# wide, too narrow for the new cells, and decap cells hold 44% of the area
+# there. The decap cells within 20 um of the counter registers come out here
+# and go back once the new cells are placed, in their own places where those
+# are still free and in the nearest free sites otherwise.
+set margin [expr {20 * $dbu}]
+set box_x0 [expr {$counters_x0 - $margin}]
+set box_y0 [expr {$counters_y0 - $margin}]
+set box_x1 [expr {$counters_x1 + $margin}]
+set box_y1 [expr {$counters_y1 + $margin}]
+set lifted_decaps {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match "sg13g2_decap_*" [$master getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {$x >= $box_x0 && $x <= $box_x1 && $y >= $box_y0 && $y <= $box_y1} {
+    lappend lifted_decaps [list [$inst getName] $master $x $y [$inst getOrient]]
+    odb::dbInst_destroy $inst
+  }
+}
+puts "eco: [llength $lifted_decaps] decap cells lifted beside the counters"
+
+# Legalize the new cells from their start places among the locked start
+# cells. A global placement of the new cells alone among the fixed ones did
+# not converge (GPL-0305, overflow held at 0.2 with 83% of the core fixed).
+set locked [lock_start_cells]
+detailed_placement
+unlock $locked
+set displacement 0
+foreach inst $added {
+  lassign [$inst getLocation] x y
+  lassign [dict get $relaxed $inst] relaxed_x relaxed_y
+  set displacement [expr {max($displacement, abs($x - $relaxed_x) + abs($y - $relaxed_y))}]
+}
+puts [format "eco: largest move of a new cell from its start %.1f um" [expr {double($displacement) / $dbu}]]
+
+# Repair the new logic alone: every start cell and every unchanged start net
+# is held, so that the repair buffers and sizes only what the patch made and
+# the nets that it loads.
+foreach inst [$block getInsts] {
+  if {[dict exists $masters [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[is_signal $net] && [info exists before($name)] && $before($name) eq [net_signature $net]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+puts "eco: [llength $held_nets] unchanged nets held for the repair"
+estimate_parasitics -placement
+report_slack "after the patch, placement estimates"
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3
+# Long new wires get buffers by length, since the setup repair's own
+# buffering strung 22 sg13g2_buf_1 in a row on one counter input and still
+# missed by 1.17 ns on placement estimates. It only sizes cells and swaps pins
+# then.
+repair_design -max_wire_length 150 -verbose
+repair_timing -setup -setup_margin 0.3 -max_iterations 400 -skip_buffering -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+estimate_parasitics -placement
+report_slack "after the repair, placement estimates"
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+
+# Stop here to judge the patch at placement
+if {[env_var_equals DIRC_ECO_STOP repair]} {
+  orfs_write_db $::env(RESULTS_DIR)/6_0_repaired.odb
+  exit
+}
+
+# Legalize what the repair added or sized
+set locked [lock_start_cells]
+detailed_placement
+unlock $locked
+
+# Put the lifted decap cells back, under their own names, and legalize them
+# alone
+set decaps {}
+foreach entry $lifted_decaps {
+  lassign $entry name master x y orient
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  dict set masters $name [$master getName]
+  lappend decaps $inst
+}
+set decap_set [dict create]
+foreach inst $decaps {
+  dict set decap_set $inst 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $decap_set $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+unlock $locked
+set moved_decaps {}
+foreach inst $decaps entry $lifted_decaps {
+  if {[$inst getLocation] ne [lrange $entry 2 3]} {
+    lappend moved_decaps [$inst getName]
+  }
+}
+puts "eco: [llength $moved_decaps] decap cells moved, [expr {[llength $decaps] - [llength $moved_decaps]}] back in place"
+check_placement -verbose
+
+set moved_file [open $::env(RESULTS_DIR)/moved_cells.txt w]
+puts $moved_file [join $moved_decaps "\n"]
+close $moved_file
+
+# Remove the wiring of the changed nets alone
+set changed 0
+foreach net [$block getNets] {
+  if {![is_signal $net]} {
+    continue
+  }
+  set name [$net getName]
+  if {[info exists before($name)] && $before($name) eq [net_signature $net]} {
+    continue
+  }
+  incr changed
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $changed nets changed, their wiring removed"
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+  -droute_end_iter 64 -verbose 1
+source [file join [file dirname [info script]] antenna_rounds.tcl]
+antenna_rounds 3 $::env(REPORTS_DIR)/eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Write the database before any extraction, which drops the router's
+# minimum-area patches.
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_slack "after the ECO, own extraction"

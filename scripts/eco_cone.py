@@ -1,0 +1,162 @@
+#!/usr/bin/env python3
+"""Fan-in cones of changed registers, for a functional ECO
+
+Reads a netlist synthesized from the patched RTL (as Yosys JSON) and writes,
+as a Tcl file for flow/eco_counters.tcl, the cells that drive the D pins of
+the named registers back to registers, clock gates, macros and ports.
+"""
+
+import argparse
+import fnmatch
+import json
+import sys
+
+SEQUENTIAL = ("sg13g2_dfrbp", "sg13g2_sdfrbp", "sg13g2_dllrq", "sg13g2_dlhq", "sg13g2_dllq",
+              "sg13g2_lgcp", "sg13g2_slgcp", "sg13g2_dfrbpq", "sg13g2_sdfrbpq", "sg13g2_sighold",
+              "RM_IHPSG13")
+
+
+BUFFERS = ("sg13g2_buf_", "sg13g2_dlygate")
+
+
+def register_name(cell_name):
+    """Yosys appends the inferred cell type after a dollar sign."""
+    return cell_name.split("$", 1)[0]
+
+
+def tcl_word(text):
+    return "{" + text + "}"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True, help="Yosys JSON of the patched netlist")
+    parser.add_argument("--top", default="dirc_pid")
+    parser.add_argument("--registers", required=True, nargs="+",
+                        help="glob patterns of the changed registers' names")
+    parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    module = json.load(open(args.netlist))["modules"][args.top]
+    cells = module["cells"]
+
+    # Name each net bit and each port bit
+    bit_names = {}
+    for name, net in module["netnames"].items():
+        for index, bit in enumerate(net["bits"]):
+            if isinstance(bit, int) and (bit not in bit_names or net.get("hide_name", 0) == 0):
+                label = name if len(net["bits"]) == 1 else f"{name}[{index}]"
+                if bit not in bit_names or bit_names[bit].startswith("$"):
+                    bit_names[bit] = label
+    port_bits = {}
+    for name, port in module["ports"].items():
+        for index, bit in enumerate(port["bits"]):
+            if isinstance(bit, int) and port["direction"] == "input":
+                port_bits[bit] = name if len(port["bits"]) == 1 else f"{name}[{index}]"
+
+    # Index drivers
+    driver = {}
+    for name, cell in cells.items():
+        for pin, direction in cell.get("port_directions", {}).items():
+            if direction == "output":
+                for bit in cell["connections"][pin]:
+                    if isinstance(bit, int):
+                        driver[bit] = (name, pin)
+
+    def is_sequential(cell):
+        return cell["type"].startswith(SEQUENTIAL)
+
+    # Find the changed registers
+    changed = sorted(name for name, cell in cells.items()
+                     if is_sequential(cell)
+                     and any(fnmatch.fnmatchcase(register_name(name), pattern) for pattern in args.registers))
+    if not changed:
+        sys.exit("eco_cone: no register matches the patterns")
+    print(f"eco_cone: {len(changed)} changed registers")
+
+    # Walk back from each D pin. Buffers are passed through, since the
+    # database has its own buffering and the repair after the patch adds what
+    # the new loads need.
+    alias = {}
+
+    def resolve(bit):
+        while bit in alias:
+            bit = alias[bit]
+        return bit
+
+    cone = set()
+    inputs = {}
+    outputs = []
+    stack = []
+    for name in changed:
+        bit = cells[name]["connections"]["D"][0]
+        outputs.append((register_name(name), bit))
+        stack.append(bit)
+    seen = set()
+    while stack:
+        bit = stack.pop()
+        if bit in seen:
+            continue
+        seen.add(bit)
+        if bit in ("0", "1"):
+            inputs[bit] = ("constant", bit)
+            continue
+        if bit in port_bits:
+            inputs[bit] = ("port", port_bits[bit])
+            continue
+        if bit not in driver:
+            sys.exit(f"eco_cone: net {bit_names.get(bit, bit)} has no driver")
+        name, pin = driver[bit]
+        cell = cells[name]
+        if is_sequential(cell):
+            if not cell["type"].startswith(("sg13g2_dfrbpq", "sg13g2_sdfrbpq")) or pin != "Q":
+                sys.exit(f"eco_cone: cone reaches {cell['type']} {name}/{pin}")
+            inputs[bit] = ("register", register_name(name))
+            continue
+        if cell["type"].startswith(BUFFERS):
+            alias[bit] = cell["connections"]["A"][0]
+            stack.append(alias[bit])
+            continue
+        if name in cone:
+            continue
+        cone.add(name)
+        for in_pin, direction in cell["port_directions"].items():
+            if direction == "input":
+                stack.extend(cell["connections"][in_pin])
+
+    # Write the patch
+    def net_word(bit):
+        bit = resolve(bit)
+        if bit in inputs:
+            kind, name = inputs[bit]
+            return f"{{{kind} {{{name}}}}}"
+        return f"{{new {{{args.prefix}{bit_names.get(bit, 'n' + str(bit))}}}}}"
+
+    counts = {}
+    with open(args.out, "w") as out:
+        out.write("# Generated by scripts/eco_cone.py; do not edit.\n")
+        out.write("set eco_cells {\n")
+        for name in sorted(cone):
+            cell = cells[name]
+            counts[cell["type"]] = counts.get(cell["type"], 0) + 1
+            pins = []
+            for pin in sorted(cell["connections"]):
+                bits = cell["connections"][pin]
+                pins.append(f"{pin} {net_word(bits[0])}")
+            out.write(f"  {{{{{args.prefix}{name}}} {cell['type']} {{{' '.join(pins)}}}}}\n")
+        out.write("}\n")
+        out.write("set eco_registers {\n")
+        for register, bit in outputs:
+            out.write(f"  {{{{{register}}} {net_word(bit)}}}\n")
+        out.write("}\n")
+    kinds = {}
+    for kind, _ in inputs.values():
+        kinds[kind] = kinds.get(kind, 0) + 1
+    print(f"eco_cone: {len(cone)} cells in the cones, inputs {kinds}")
+    for cell_type in sorted(counts):
+        print(f"eco_cone:   {counts[cell_type]:4d} {cell_type}")
+
+
+if __name__ == "__main__":
+    main()
