@@ -182,8 +182,8 @@ id   failing case                                                    severity  f
 ===  ==============================================================  ========  ==================================================  ============================
 E1   one subtractor behind a select of the addressed counter, ahead  serious   each counter subtracts on its own, with the count,  run 021: setup at sign-off
      of each incrementer: 28 levels from ``access_address[1]``,                the events and the negated written value in one     on the ECO's database
-     -0.688 ns with no wire; the access registers lie 620 um south             carry-save stage ahead of a single adder
-     of the counters, whose clock arrives 0.475 ns earlier
+     -0.688 ns with no wire; the access registers lie 620 um south             carry-save stage ahead of a parallel-prefix adder
+     of the counters, whose clock arrives 0.475 ns earlier                     whose terms synthesis keeps
 E2   1,045 new cells need 5,818 sites in gaps of four or more; the   serious   the decap cells within 20 um of the counters are    run 021: placement and
      fill near the counters is in gaps of one to three sites, and              lifted, the new cells legalized, and the decap      decap report; sign-off
      the decap there is the whole 2.7 nF budget                                cells put back under their own names                placement check

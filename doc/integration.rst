@@ -395,8 +395,9 @@ unchanged.
 
 Release 1.3 is an ECO on release 1.2's database. The block has no spare
 cells, so the change uses new cells in the base layers and new wiring: every
-mask changes, while the outline, pins, clock tree and the placement of the
-other cells stay as in release 1.2.
+mask changes. The outline, pins and clock tree stay as in release 1.2, and so
+does the placement of the other cells, except for decap cells beside the
+counters that make room for the new ones.
 
 Views
 -----

@@ -677,8 +677,8 @@ the counters' clock arrives 0.475 ns before the access registers' clock, so
 a path from them has 7.3 ns from clock pin to D. A single subtractor behind a
 select of the addressed counter, ahead of each counter's incrementer, came to
 28 levels and missed by 0.69 ns in the netlist alone. Each counter therefore
-subtracts on its own and late: it adds its events first, as before, and
-takes the written value from that sum,
+subtracts on its own, and the written value meets the count and the events
+in one carry-save stage ahead of a single adder,
 
 .. math::
 
@@ -686,16 +686,20 @@ takes the written value from that sum,
    \begin{cases} e & v < w \\ v + e - w & v \ge w \end{cases}
 
 where *v* is the count, *w* the written value and *e* the events of the
-cycle, so that the written value passes one subtractor, the saturation and
-the final select. The write is already part of each counter's clock-gate
-enable, so no enable changes.
+cycle. The adder and the comparison of *v* with *w* are parallel-prefix
+(Kogge-Stone) adders in a module of their own (``dirc_fast_add``), whose
+generate and propagate terms are kept through synthesis: the flow's area
+mapping otherwise folds an adder into a ripple chain of about two gates a
+bit, 34 levels for 17 bits, which missed by 3.0 ns on placement estimates.
+The write is already part of each counter's clock-gate enable, so no enable
+changes.
 
 Cone and cells
 ~~~~~~~~~~~~~~
 
 The changed registers are the 112 bits of the seven counters. Their fan-in
 cones in the netlist synthesized from the patched RTL, cut at registers and
-ports, hold 1,896 cells (18,640 um2) once synthesis's buffers are passed
+ports, hold 2,740 cells (23,160 um2) once synthesis's buffers are passed
 through. The cones start at 162 registers (the access address and data, the
 write and execute flags, the retimed reset, the 112 counter bits and the 15
 event registers) and at ``core_rst_n`` and ``test_mode`` through the reset
@@ -717,8 +721,10 @@ Route and timing
 ~~~~~~~~~~~~~~~~
 
 The new logic is repaired on placement estimates with every start cell and
-every unchanged start net held, so that the repair sizes and buffers only
-what the patch made. Only the changed nets then lose their wiring: the new
+every start net held, so that the repair sizes and buffers only what the
+patch made. Long new wires are buffered by length (150 um), and the setup
+repair then only sizes cells and swaps pins: with its own buffering it strung
+22 ``sg13g2_buf_1`` in a row on one counter input. Only the changed nets then lose their wiring: the new
 nets, the nets whose pins changed and the nets of removed cells. An
 incremental global route gives them guides, and the detailed route connects
 them and moves the neighbours that it must. Signal routing starts at Metal2,
@@ -734,10 +740,10 @@ Budgets
 ==================  ==========  =============================================
 figure              budget      basis
 ==================  ==========  =============================================
-cells added         2,400       1,896 cone cells, 164 buffers, repair
+cells added         3,400       2,740 cone cells, 164 buffers, repair
 cells removed       500         466 cells of the old cones
-cells moved         2,500       lifted decap cells that cannot go back
-nets rerouted       5,000       about 2,300 changed nets and their neighbours
+cells moved         5,300       the 5,222 lifted decap cells at most
+nets rerouted       6,000       about 3,400 changed nets and their neighbours
 setup slack         +0.070 ns   release 1.2
 hold slack          +0.024 ns   release 1.2
 decap               2.7 nF      every decap cell kept

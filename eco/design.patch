@@ -1,6 +1,6 @@
 --- a/design.json
 +++ b/design.json
-@@ -1,21 +1,21 @@
+@@ -1,21 +1,22 @@
  {
    "top": "dirc_pid",
    "files": [
@@ -32,12 +32,13 @@
 +    "build/eco/src/rtl/dirc_router.sv",
 +    "build/eco/src/rtl/dirc_readout.sv",
 +    "build/eco/src/rtl/dirc_reg_port.sv",
++    "build/eco/src/rtl/dirc_fast_add.sv",
 +    "build/eco/src/rtl/dirc_config.sv",
 +    "build/eco/src/rtl/dirc_pid.sv"
    ],
    "inc": [],
    "clocks": [
-@@ -45,11 +45,11 @@
+@@ -45,11 +46,11 @@
    "bench": {
      "top": "dirc_pid_tb",
      "files": [
@@ -51,7 +52,7 @@
      ],
      "seconds": 40,
      "timescale": "1ns/1ps",
-@@ -63,11 +63,13 @@
+@@ -63,11 +64,13 @@
        "+test=regs",
        "+test=resets",
        "+test=random",

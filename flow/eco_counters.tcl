@@ -69,6 +69,15 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $fill fill cells removed"
 source [file join [file dirname [info script]] global_route.tcl]
+# The flow reserves two thirds of Metal2 and half of Metal3 for pin access
+# and still needed 42 extra rounds to clear overflow. The routed wiring
+# stays here and only the changed nets need guides, whose maze route on the
+# flow's reserves ran 40 minutes without an end in the crowded tiles beside
+# the counters (run 021), so the ECO's global route reserves less.
+if {![env_var_equals DIRC_ECO_GRT_RESERVE flow]} {
+  set_global_routing_layer_adjustment Metal2 0.3
+  set_global_routing_layer_adjustment Metal3 0.3
+}
 global_route -start_incremental
 
 # Index the registers by their RTL names, without the suffix that synthesis
@@ -241,14 +250,63 @@ set removed_file [open $::env(RESULTS_DIR)/removed_cells.txt w]
 puts $removed_file [join $removed "\n"]
 close $removed_file
 
-# Start each new cell at the mean place of the pins that it connects to,
-# with the other new cells where the last pass put them.
-set registers_box [list 0 0 0]
+# Start each new cell at the counters that it feeds. Each counter's 16
+# registers lie within about 110 um of each other, while the counters spread
+# over 530 um and the access registers lie 650 um away, so each cell goes to
+# the mean place of the registers of the counters in whose cone it lies.
+set added_set [dict create]
+foreach inst $added {
+  dict set added_set $inst 1
+}
+set member [dict create]
+set centre [dict create]
 foreach entry $eco_registers {
-  lassign [[find_register [lindex $entry 0]] getLocation] x y
-  lset registers_box 0 [expr {[lindex $registers_box 0] + $x}]
-  lset registers_box 1 [expr {[lindex $registers_box 1] + $y}]
-  lset registers_box 2 [expr {[lindex $registers_box 2] + 1}]
+  lassign $entry name word
+  if {![regexp {g_counter\[(\d+)\]} $name -> counter]} {
+    utl::error FLW 966 "changed register $name belongs to no counter"
+  }
+  set register [find_register $name]
+  lassign [$register getLocation] x y
+  dict lappend centre $counter [list $x $y]
+  set pending [list [[$register findITerm D] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {![$term isOutputSignal] || ![dict exists $added_set $inst]} {
+        continue
+      }
+      if {[dict exists $member $inst] && $counter in [dict get $member $inst]} {
+        continue
+      }
+      dict lappend member $inst $counter
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend pending [$input getNet]
+        }
+      }
+    }
+  }
+}
+dict for {counter places} $centre {
+  set sum_x 0
+  set sum_y 0
+  foreach place $places {
+    incr sum_x [lindex $place 0]
+    incr sum_y [lindex $place 1]
+  }
+  dict set centre $counter [list [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]]
+}
+foreach inst $added {
+  set counters [dict get $member $inst]
+  set sum_x 0
+  set sum_y 0
+  foreach counter $counters {
+    incr sum_x [lindex [dict get $centre $counter] 0]
+    incr sum_y [lindex [dict get $centre $counter] 1]
+  }
+  $inst setLocation [expr {$sum_x / [llength $counters]}] [expr {$sum_y / [llength $counters]}]
 }
 set counters_x0 [expr {2**31}]
 set counters_y0 [expr {2**31}]
@@ -260,37 +318,6 @@ foreach entry $eco_registers {
   set counters_y0 [expr {min($counters_y0, $y)}]
   set counters_x1 [expr {max($counters_x1, $x)}]
   set counters_y1 [expr {max($counters_y1, $y)}]
-}
-set start_x [expr {[lindex $registers_box 0] / [lindex $registers_box 2]}]
-set start_y [expr {[lindex $registers_box 1] / [lindex $registers_box 2]}]
-foreach inst $added {
-  $inst setLocation $start_x $start_y
-}
-for {set pass 0} {$pass < 40} {incr pass} {
-  foreach inst $added {
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
-    foreach term [$inst getITerms] {
-      set net [$term getNet]
-      if {$net eq "NULL" || ![is_signal $net]} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        set neighbour [$other getInst]
-        if {$neighbour eq $inst} {
-          continue
-        }
-        lassign [$neighbour getLocation] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        incr count
-      }
-    }
-    if {$count > 0} {
-      $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
-    }
-  }
 }
 set relaxed [dict create]
 foreach inst $added {
@@ -356,23 +383,28 @@ foreach inst $added {
 }
 puts [format "eco: largest move of a new cell from its start %.1f um" [expr {double($displacement) / $dbu}]]
 
-# Repair the new logic alone: every start cell and every unchanged start net
-# is held, so that the repair buffers and sizes only what the patch made and
-# the nets that it loads.
+# Repair the new logic alone: every start cell but the counter registers, and
+# every start net, is held, so that the repair buffers and sizes only what the
+# patch made and the counters' D pins. The buffers beside
+# the registers and ports that the new logic reads keep those start nets
+# short.
+set counter_registers [dict create]
+foreach entry $eco_registers {
+  dict set counter_registers [find_register [lindex $entry 0]] 1
+}
 foreach inst [$block getInsts] {
-  if {[dict exists $masters [$inst getName]]} {
+  if {[dict exists $masters [$inst getName]] && ![dict exists $counter_registers $inst]} {
     $inst setDoNotTouch 1
   }
 }
 set held_nets {}
 foreach net [$block getNets] {
-  set name [$net getName]
-  if {[is_signal $net] && [info exists before($name)] && $before($name) eq [net_signature $net]} {
+  if {[is_signal $net] && [info exists before([$net getName])]} {
     $net setDoNotTouch 1
     lappend held_nets $net
   }
 }
-puts "eco: [llength $held_nets] unchanged nets held for the repair"
+puts "eco: [llength $held_nets] start nets held for the repair"
 estimate_parasitics -placement
 report_slack "after the patch, placement estimates"
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3
@@ -380,7 +412,7 @@ report_checks -path_delay max -format full_clock_expanded -fields {slew cap fano
 # buffering strung 22 sg13g2_buf_1 in a row on one counter input and still
 # missed by 1.17 ns on placement estimates. It only sizes cells and swaps pins
 # then.
-repair_design -max_wire_length 150 -verbose
+repair_design -max_wire_length 300 -verbose
 repair_timing -setup -setup_margin 0.3 -max_iterations 400 -skip_buffering -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 estimate_parasitics -placement
@@ -427,7 +459,10 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+# The sites beside the counters are full once the new cells are in, and with
+# the default search of 500 sites and 100 rows seven decap cells found no
+# site (DPL-0036), so the search goes wider.
+detailed_placement -max_displacement {2000 400}
 unlock $locked
 set moved_decaps {}
 foreach inst $decaps entry $lifted_decaps {
@@ -460,7 +495,23 @@ foreach net [$block getNets] {
 }
 puts "eco: $changed nets changed, their wiring removed"
 
-global_route -end_incremental
+# With DIRC_ECO_REROUTE=all the wiring of every signal net goes, as in the
+# timing ECO, for when a route of the changed nets alone does not finish.
+if {[env_var_equals DIRC_ECO_REROUTE all]} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[is_signal $net] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "eco: wiring of $destroyed more nets removed"
+}
+
+# The maze route of the changed nets alone ran 40 minutes without an end on
+# the crowded tiles beside the counters (run 021), so the global route stops
+# after a few rounds and leaves what overflow remains to the detailed route.
+global_route -end_incremental -congestion_iterations 10 -allow_congestion -verbose
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
   -droute_end_iter 64 -verbose 1
 source [file join [file dirname [info script]] antenna_rounds.tcl]

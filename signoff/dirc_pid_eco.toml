@@ -25,7 +25,7 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 # ECO budgets
 [[goal]]
 figure = "cells_added"
-max = 2400
+max = 3400
 
 [[goal]]
 figure = "cells_removed"
@@ -33,8 +33,8 @@ max = 500
 
 [[goal]]
 figure = "cells_moved"
-max = 2500
+max = 5300
 
 [[goal]]
 figure = "nets_rerouted"
-max = 5000
+max = 6000
