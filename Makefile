@@ -116,23 +116,23 @@ eco_rtl: eco eco_source
 	$(STAMPS) eco_rtl $(STAMP_VARS)
 	$(ORFS) FLOW_VARIANT=eco_rtl VERILOG_FILES="$(sort $(wildcard $(ECO_SOURCE)/rtl/*.sv))" synth
 
-# The ECO itself (flow/eco_counters.tcl) on sign-off's extraction of release
-# 1.2's database, then the flow's final report and GDS.
-ECO_COUNTERS_SPEF = $(ROOT)/build/signoff/eco-counters-source
+# The ECO itself (flow/eco_counters.tcl) on release 1.2's database, then the
+# flow's final report and GDS. A route of the changed nets alone did not
+# finish (run 021), so the ECO removes the wiring of every signal net and
+# routes them all again (DIRC_ECO_REROUTE=all).
+ECO_COUNTERS_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach m,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
 eco_counters: eco_rtl
 	$(STAMPS) eco_counters $(STAMP_VARS)
 	test -f $(ECO_COUNTERS_RESULTS)/6_final.gds || { \
-		signoff run signoff/dirc_pid.toml --only parasitics -D variant=eco \
-			--out $(ECO_COUNTERS_SPEF) -j $(NUM_CORES) && \
 		mkdir -p $(ECO_COUNTERS_RESULTS) && \
-		yosys -q -p "read_liberty -lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib; \
-			$(foreach m,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,read_liberty -lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib;) \
+		yosys -q -p "$(foreach lib,$(ECO_COUNTERS_LIBS),read_liberty -lib $(lib);) \
 			read_verilog $(ECO_RTL_RESULTS)/1_2_yosys.v; write_json $(ECO_COUNTERS_RESULTS)/patched.json" && \
 		python3 scripts/eco_cone.py --netlist $(ECO_COUNTERS_RESULTS)/patched.json \
 			--registers 'u_config.g_counter[[]*[]].value[[]*[]]' --out $(ECO_COUNTERS_RESULTS)/cone.tcl && \
 		$(ORFS) FLOW_VARIANT=eco_counters RUN_SCRIPT=$(ROOT)/flow/eco_counters.tcl RUN_LOG_NAME_STEM=6_0_eco \
 			DIRC_ECO_SOURCE=$(ECO_RESULTS) DIRC_ECO_CONE=$(ECO_COUNTERS_RESULTS)/cone.tcl \
-			DIRC_ECO_SPEF_DIR=$(ECO_COUNTERS_SPEF)/parasitics run && \
+			DIRC_ECO_REROUTE=all run && \
 		test -f $(ECO_COUNTERS_RESULTS)/6_1_fill.odb && \
 		$(ORFS) FLOW_VARIANT=eco_counters SKIP_REPORT_METRICS=1 do-6_report do-gds; }
 

@@ -74,11 +74,14 @@ source [file join [file dirname [info script]] global_route.tcl]
 # stays here and only the changed nets need guides, whose maze route on the
 # flow's reserves ran 40 minutes without an end in the crowded tiles beside
 # the counters (run 021), so the ECO's global route reserves less.
-if {![env_var_equals DIRC_ECO_GRT_RESERVE flow]} {
-  set_global_routing_layer_adjustment Metal2 0.3
-  set_global_routing_layer_adjustment Metal3 0.3
+set full_route [env_var_equals DIRC_ECO_REROUTE all]
+if {!$full_route} {
+  if {![env_var_equals DIRC_ECO_GRT_RESERVE flow]} {
+    set_global_routing_layer_adjustment Metal2 0.3
+    set_global_routing_layer_adjustment Metal3 0.3
+  }
+  global_route -start_incremental
 }
-global_route -start_incremental
 
 # Index the registers by their RTL names, without the suffix that synthesis
 # appends after a dollar sign and without the database's escapes. A few carry names that the flow gave them
@@ -495,9 +498,12 @@ foreach net [$block getNets] {
 }
 puts "eco: $changed nets changed, their wiring removed"
 
-# With DIRC_ECO_REROUTE=all the wiring of every signal net goes, as in the
-# timing ECO, for when a route of the changed nets alone does not finish.
-if {[env_var_equals DIRC_ECO_REROUTE all]} {
+# With DIRC_ECO_REROUTE=all the wiring of every signal net goes, and a fresh
+# global route with the flow's reserves gives every net its guides, as after
+# the flow's own placement. A route of the changed nets alone left 40,257
+# violations after the router's first pass, 27,000 of them shorts with the
+# wiring that stayed (run 021).
+if {$full_route} {
   set destroyed 0
   foreach net [$block getNets] {
     if {[is_signal $net] && [$net getWire] ne "NULL"} {
@@ -506,12 +512,14 @@ if {[env_var_equals DIRC_ECO_REROUTE all]} {
     }
   }
   puts "eco: wiring of $destroyed more nets removed"
+  global_route -congestion_iterations 30 -allow_congestion -verbose
+} else {
+  # The maze route of the changed nets alone ran 40 minutes without an end on
+  # the crowded tiles beside the counters (run 021), so the global route
+  # stops after a few rounds and leaves what overflow remains to the
+  # detailed route.
+  global_route -end_incremental -congestion_iterations 10 -allow_congestion -verbose
 }
-
-# The maze route of the changed nets alone ran 40 minutes without an end on
-# the crowded tiles beside the counters (run 021), so the global route stops
-# after a few rounds and leaves what overflow remains to the detailed route.
-global_route -end_incremental -congestion_iterations 10 -allow_congestion -verbose
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
   -droute_end_iter 64 -verbose 1
 source [file join [file dirname [info script]] antenna_rounds.tcl]

@@ -174,14 +174,18 @@ insertion and skew, and the power ratios).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design and bench checks with mutants and coverage, the flow through global placement with its stage checks, the early constraint check and the floorplan check |
+| `make ci` | the test command: lock, design and bench checks with mutants and coverage, the counter-write ECO's patches with its design and bench checks, the flow through global placement with its stage checks, the early constraint check and the floorplan check |
 | `make place` | synthesis, floorplan, scan swap, power grid and global placement |
 | `make final` | the rest of the flow to the routed database and GDS: the clock tree, finished before routing, global route, decap cells, detailed route |
 | `make eco_clock` | the clock round of the ECO on the routed database: tree drivers sized in place and a buffer at each register clock pin over its slew, on sign-off's extraction, then a detailed route of every signal net |
 | `make eco` | the timing round of the ECO on sign-off's extraction of the clock round's database (drivers over their limits sized, setup and hold repair, the decap cells placed again, then a detailed route of every signal net); its database is signed off and handed off |
 | `make views` | the hand-off views of the signed-off database under `build/views`: GDS, LEF with each pin's antenna areas, Liberty and SPEF at the slow, typical and fast corners, the final netlist, standalone SDC for `func` and `shift`, and the power reports for full load, idle and 25% hits; then `scripts/check_views.py`, which holds them against the database and flat timing |
 | `make views-faults` | damaged copies of the built views, each of which the views check must fail |
-| `make signoff` | the whole flow from a clean checkout, both ECO rounds, `signoff run signoff/dirc_pid.toml` and the project's own checks on the ECO's database; `SIGNOFF_VARIANT=base` signs off the flow's routed database instead, and `SIGNOFF_FLAGS=--record` or `--release` (each in a run of its own, since sign-off refuses both together) passes options to the sign-off run |
+| `make eco_source` | applies the patches in `eco/` (release 1.3's counter write: RTL, testbench, reference model, design description) to a copy of the sources under `build/eco/src` and writes the copy's cases with the patched generator; a patch that no longer applies stops it |
+| `make eco_rtl` | synthesizes the patched copy with the flow's settings |
+| `make eco_counters` | the counter-write ECO on release 1.2's database (`flow/eco_counters.tcl`): the patched cones added, the old ones removed, the decap cells beside the counters lifted and put back, the new logic repaired, every signal net routed again, then the final report and GDS |
+| `make signoff` | the whole flow from a clean checkout, both ECO rounds, `signoff run signoff/dirc_pid.toml` and the project's own checks on release 1.2's database; then the counter-write ECO, `signoff run signoff/dirc_pid_eco.toml` and the own checks on its database. `SIGNOFF_VARIANT=base` signs off the flow's routed database instead of release 1.2's, and `SIGNOFF_FLAGS=--record` or `--release` (each in a run of its own, since sign-off refuses both together) passes options to both sign-off runs |
+| `make signoff-eco` | the counter-write ECO's sign-off and own checks alone, on a build that holds release 1.2 |
 | `python3 model/make_cases.py` | regenerates the bench cases in `tests/cases` |
 
 ## Documents
