@@ -104,7 +104,7 @@ eco_source:
 	cd $(ROOT) && cp -r rtl tb model tests design.json $(ROOT)/build/eco/next/
 	for patch in $(ECO_PATCHES); do \
 		echo "eco: applying $$(basename $$patch)"; \
-		patch -d $(ROOT)/build/eco/next -p1 --forward --batch --no-backup-if-mismatch \
+		patch -d $(ROOT)/build/eco/next -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch \
 			--reject-file=- < $$patch || exit 1; \
 	done
 	cd $(ROOT)/build/eco/next && python3 model/make_cases.py

@@ -712,27 +712,31 @@ dead once the D pins are moved, and are removed.
 The counter registers lie in the box x 1,184 to 1,712 um, y 687 to 888 um.
 Filler takes 6,660 um2 of that box, mostly in gaps of one to three sites, and
 decap cells 46,100 um2. The decap cells within 20 um of the box are lifted.
-Each new cell starts at the mean place of the cells that it connects to, and
-is legalized from there with every start cell locked. The lifted decap cells
-then go back under their own names, in their own sites where those are free and in the nearest free sites
+Each counter's 16 registers lie within about 110 um of each other, so each
+new cell starts at the mean place of the registers of the counters whose
+cone holds it, and is legalized from there with every start cell locked. The
+lifted decap cells then go back under their own names, in their own sites where those are free and in the nearest free sites
 otherwise. The decap capacitance therefore stays exactly as placed.
 
 Route and timing
 ~~~~~~~~~~~~~~~~
 
-The new logic is repaired on placement estimates with every start cell and
-every start net held, so that the repair sizes and buffers only what the
-patch made. Long new wires are buffered by length (150 um), and the setup
+The new logic is repaired on placement estimates with every start cell but
+the counter registers, and every start net, held, so that the repair sizes
+and buffers only what the patch made and the counters' D pins. Long new wires are buffered by length (300 um), and the setup
 repair then only sizes cells and swaps pins: with its own buffering it strung
-22 ``sg13g2_buf_1`` in a row on one counter input. Only the changed nets then lose their wiring: the new
-nets, the nets whose pins changed and the nets of removed cells. An
-incremental global route gives them guides, and the detailed route connects
-them and moves the neighbours that it must. Signal routing starts at Metal2,
-so the lifted and moved decap cells meet no routed signal Metal1. In the
-timing ECO of releases 1.1 and 1.2, a route of the changed nets alone left
-about 1,600 violations, 1,132 of them Metal1 spacing, for a cause that was
-not found. Should that recur here, the run record gives the tool's lines and
-the cause, and the wiring of every signal net is removed as in the timing ECO.
+22 ``sg13g2_buf_1`` in a row on one counter input.
+
+The plan was to route only the changed nets and keep the rest of release
+1.2's wiring. That failed in run 021: the legalizer packs the new cells at
+full density around three start points, and their pins, where decap cells
+stood, lie under wiring routed for a region without pins, so the changed
+nets' global route overflowed and their detailed route left some 40,000
+violations, mostly shorts with the kept wiring. The ECO therefore removes
+the wiring of every signal net and routes the block again from a fresh
+global route with the flow's reserves (``DIRC_ECO_REROUTE=all``), as the
+timing ECO does. A route of the changed nets alone needs the new cells
+spread at the block's own density first.
 
 Budgets
 ~~~~~~~
@@ -743,7 +747,8 @@ figure              budget      basis
 cells added         3,400       2,740 cone cells, 164 buffers, repair
 cells removed       500         466 cells of the old cones
 cells moved         5,300       the 5,222 lifted decap cells at most
-nets rerouted       6,000       about 3,400 changed nets and their neighbours
+nets rerouted       6,000       about 3,400 changed nets and their neighbours;
+                                every signal net while the full reroute stands
 setup slack         +0.070 ns   release 1.2
 hold slack          +0.024 ns   release 1.2
 decap               2.7 nF      every decap cell kept

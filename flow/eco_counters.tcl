@@ -301,15 +301,39 @@ dict for {counter places} $centre {
   }
   dict set centre $counter [list [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]]
 }
+# Spread each group of cells that share their counters over a square that
+# holds them at half density, since packed from one point by the legalizer
+# they filled three clusters at full density whose pins the global route
+# could not reach (run 021). The offsets come from a fixed sequence, so that
+# runs repeat.
+set group_area [dict create]
+foreach inst $added {
+  set group [lsort -integer [dict get $member $inst]]
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[dict exists $group_area $group]} {
+    dict set group_area $group [expr {[dict get $group_area $group] + $area}]
+  } else {
+    dict set group_area $group $area
+  }
+}
+set sequence 12345
 foreach inst $added {
   set counters [dict get $member $inst]
+  set group [lsort -integer $counters]
+  set side [expr {sqrt([dict get $group_area $group] / 0.5)}]
   set sum_x 0
   set sum_y 0
   foreach counter $counters {
     incr sum_x [lindex [dict get $centre $counter] 0]
     incr sum_y [lindex [dict get $centre $counter] 1]
   }
-  $inst setLocation [expr {$sum_x / [llength $counters]}] [expr {$sum_y / [llength $counters]}]
+  set sequence [expr {($sequence * 1103515245 + 12345) % 2147483648}]
+  set offset_x [expr {($sequence / 2147483648.0 - 0.5) * $side}]
+  set sequence [expr {($sequence * 1103515245 + 12345) % 2147483648}]
+  set offset_y [expr {($sequence / 2147483648.0 - 0.5) * $side}]
+  $inst setLocation [expr {round($sum_x / [llength $counters] + $offset_x)}] \
+    [expr {round($sum_y / [llength $counters] + $offset_y)}]
 }
 set counters_x0 [expr {2**31}]
 set counters_y0 [expr {2**31}]
@@ -376,7 +400,9 @@ puts "eco: [llength $lifted_decaps] decap cells lifted beside the counters"
 # cells. A global placement of the new cells alone among the fixed ones did
 # not converge (GPL-0305, overflow held at 0.2 with 83% of the core fixed).
 set locked [lock_start_cells]
+set_placement_padding -instances [get_cells eco_*] -left 1 -right 1
 detailed_placement
+set_placement_padding -instances [get_cells eco_*] -left 0 -right 0
 unlock $locked
 set displacement 0
 foreach inst $added {

@@ -34,6 +34,9 @@ run  stage reached                  commit   WNS (ns)              TNS (ns)    h
      on run 018's flow, unfinished
 020  make signoff, clean clone,     2fca610  +0.070 (c)            0.000 (c)   +0.024 (c)    0         0           1,565,203
      signed off as release 1.2
+021  counter-write ECO on run       b85cba8  +0.198 (placement     0.000       +0.011        --        --          --
+     020's database, placed and              estimates)
+     repaired; route not finished
 ===  =============================  =======  ====================  ==========  ============  ========  ==========  ===============
 
 (a) before the clock tree, at the SRAM inputs. (b) trial global route. The DRC
@@ -60,6 +63,9 @@ content, and run 020's (release 1.2) from a clean clone of 2fca610.
 ``runs/016-clean.rst`` record the ECO's sign-off runs; runs 015 and 016 were
 recorded with ``--record``. ``runs/020-clean.rst`` records release 1.2's
 ``make signoff`` with ``--record``, its release run and its views.
+
+``runs/021-eco.rst`` records the counter-write ECO of release 1.3: its
+logic and placement forms, the route attempts and what is open.
 
 ``runs/011-views.rst`` records the hand-off views and the three power results
 built from run 010's database; ``runs/015-clean.rst`` those of run 015's.

@@ -75,6 +75,41 @@ What is open:
 
 Release 1.1 (run 016) builds from commit 035634c with the same command.
 
+Release 1.3, a functional change after freeze, is **not yet signed off**:
+a register write to a counter subtracts the written value, floored at zero,
+instead of clearing the counter, so that a read and write-back loses no
+event (`doc/interface.rst`, "Register map"). It is built as an ECO on
+release 1.2's database, with release 1.2's sources and flow unchanged and
+the changes as patches in `eco/` (`doc/plan.rst`, "Counter-write ECO";
+review findings E1 to E9 in `doc/design_review.rst`). Run 021
+(`runs/021-eco.rst`) reached:
+
+- The patched copy passes sign-off's lock, design, bench, coverage (100% of
+  lines and branches) and mutant checks with twelve bench runs, among them
+  `counters` and `drop_loop`, which fail on release 1.2's RTL.
+- The ECO adds 2,740 cone cells, 164 buffers beside the registers and ports
+  that the cones read and 228 repair buffers, removes 466 dead cells and
+  moves 4,806 decap cells beside the counters to make room; on placement
+  estimates the worst setup path reads +0.198 ns (release 1.2's database:
+  +0.279 ns on the same estimates).
+- A route of the changed nets alone failed three times: the incremental
+  global route did not end in 40 minutes, and with the overflow allowed the
+  detailed route's first pass left 40,257 and about 19,000 violations, mostly
+  shorts with the wiring that stayed. The cause is the new cells' placement:
+  each starts at the centre of its counters, and the legalizer packs them at
+  full density in three clusters (`runs/021-eco-cells.png`), 10,000 or so
+  pins where decap cells stood under wiring routed for a region without
+  pins. The ECO therefore routes every signal net again, as the timing ECO
+  does, and spreading the new cells is the next change.
+- The full reroute of the packed placement did not clear the global route's
+  overflow in 50 minutes. A placement that spreads each group of new cells
+  at half density ends its repair at -1.146 ns on placement estimates; its
+  route had not finished when this was written (`runs/021-eco.rst`).
+- Not yet run on an ECO database: sign-off of `signoff/dirc_pid_eco.toml`
+  beyond lock, design, bench, coverage and mutants, the project's own checks,
+  the views and the release bars. `make signoff` now builds and signs off
+  the ECO after release 1.2 and fails while the ECO does.
+
 The RTL, reference model and testbench are complete at full size, and the
 testbench passes all ten runs with full coverage and the mutant bars.
 
@@ -146,8 +181,12 @@ not signed off, with the open items of `runs/010-route.rst`.
 The design is one flat level, so the flat timing of the hierarchy is the
 level's own timing from `signoff`.
 
-`make ci` runs the bench checks beside the flow through placement. A clean
-clone of commit 2160d12 ran `.ci/run` (the flow on eight threads, the bench
+`make ci` runs the bench checks, and the counter-write ECO's patches with
+that configuration's design and bench checks, beside the flow through
+placement. A clean clone of commit cccce93 ran `scripts/ci.sh` (the flow on
+four threads, the bench checks on two) with an empty HOME and passed 13 of
+13 steps in 18 minutes 57 seconds, beside an ECO run of eight threads. A
+clean clone of commit 2160d12 ran `.ci/run` (the flow on eight threads, the bench
 checks on four) with an empty HOME and passed 12 of 12 steps in 20 minutes
 2 seconds, beside a one-thread antenna probe; commit 853e213 took 37 minutes
 54 seconds at a lower priority beside two flow runs on the same machine;
