@@ -686,8 +686,9 @@ in one carry-save stage ahead of a single adder,
    \begin{cases} e & v < w \\ v + e - w & v \ge w \end{cases}
 
 where *v* is the count, *w* the written value and *e* the events of the
-cycle. The adder and the comparison of *v* with *w* are parallel-prefix
-(Kogge-Stone) adders in a module of their own (``dirc_fast_add``), whose
+cycle. The adder, the comparison of *v* with *w* and the sum of the count and the
+events for a cycle without a write are parallel-prefix (Kogge-Stone) adders
+in a module of their own (``dirc_fast_add``), whose
 generate and propagate terms are kept through synthesis: the flow's area
 mapping otherwise folds an adder into a ripple chain of about two gates a
 bit, 34 levels for 17 bits, which missed by 3.0 ns on placement estimates.
@@ -699,7 +700,7 @@ Cone and cells
 
 The changed registers are the 112 bits of the seven counters. Their fan-in
 cones in the netlist synthesized from the patched RTL, cut at registers and
-ports, hold 2,740 cells (23,160 um2) once synthesis's buffers are passed
+ports, hold 2,992 cells (24,870 um2) once synthesis's buffers are passed
 through. The cones start at 162 registers (the access address and data, the
 write and execute flags, the retimed reset, the 112 counter bits and the 15
 event registers) and at ``core_rst_n`` and ``test_mode`` through the reset
@@ -714,8 +715,11 @@ Filler takes 6,660 um2 of that box, mostly in gaps of one to three sites, and
 decap cells 46,100 um2. The decap cells within 20 um of the box are lifted.
 Each counter's 16 registers lie within about 110 um of each other, so each
 new cell starts at the mean place of the registers of the counters whose
-cone holds it, and is legalized from there with every start cell locked. The
-lifted decap cells then go back under their own names, in their own sites where those are free and in the nearest free sites
+cone holds it, spread over a square that holds its group at half density
+(packed from one point, the cells filled three clusters at full density
+whose pins no route could reach, run 021), and is legalized from there with
+every start cell locked and one site of padding on either side. The lifted
+decap cells then go back under their own names, in their own sites where those are free and in the nearest free sites
 otherwise. The decap capacitance therefore stays exactly as placed.
 
 Route and timing
@@ -744,10 +748,10 @@ Budgets
 ==================  ==========  =============================================
 figure              budget      basis
 ==================  ==========  =============================================
-cells added         3,400       2,740 cone cells, 164 buffers, repair
+cells added         3,500       2,992 cone cells, 164 buffers, repair
 cells removed       500         466 cells of the old cones
 cells moved         5,300       the 5,222 lifted decap cells at most
-nets rerouted       6,000       about 3,400 changed nets and their neighbours;
+nets rerouted       6,000       about 3,500 changed nets and their neighbours;
                                 every signal net while the full reroute stands
 setup slack         +0.070 ns   release 1.2
 hold slack          +0.024 ns   release 1.2

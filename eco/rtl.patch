@@ -8,7 +8,7 @@
  
    // synchronize request and cfg reset
  
-@@ -354,11 +355,24 @@
+@@ -354,17 +355,69 @@
    assign increment[2] = {2'b0, close_refused};
    assign increment[6:3] = drop_count;
  
@@ -34,10 +34,20 @@
      logic [15:0] value;
  
      assign count[c] = value;
-@@ -366,6 +380,36 @@
-     assign clear = write && counter_select[c];
-     assign sum = {1'b0, value} + {14'b0, increment[c]};
  
+     assign clear = write && counter_select[c];
+-    assign sum = {1'b0, value} + {14'b0, increment[c]};
++
++    // count the events of a cycle without a write
++    dirc_fast_add #(
++      .WIDTH (17)
++    ) u_sum (
++      .a        ({1'b0, value}),
++      .b        ({14'b0, increment[c]}),
++      .carry_in (1'b0),
++      .sum      (sum)
++    );
++
 +    // The written value comes late, from registers at the far edge of the
 +    // core. The count, the events and the negated written value therefore
 +    // meet in one carry-save stage ahead of a single prefix adder, which
@@ -67,11 +77,10 @@
 +      .sum      (remainder)
 +    );
 +    assign below = remainder[16];
-+
+ 
      dirc_clock_gate u_counter_gate (
        .clk         (clk),
-       .enable      (|increment[c] || clear || !sync_rst_n),
-@@ -374,8 +418,12 @@
+@@ -374,8 +427,12 @@
      );
  
      always_ff @(posedge counter_clk) begin

@@ -317,11 +317,15 @@ foreach inst $added {
     dict set group_area $group $area
   }
 }
+set spread_density 0.5
+if {[env_var_exists_and_non_empty DIRC_ECO_SPREAD]} {
+  set spread_density $::env(DIRC_ECO_SPREAD)
+}
 set sequence 12345
 foreach inst $added {
   set counters [dict get $member $inst]
   set group [lsort -integer $counters]
-  set side [expr {sqrt([dict get $group_area $group] / 0.5)}]
+  set side [expr {sqrt([dict get $group_area $group] / $spread_density)}]
   set sum_x 0
   set sum_y 0
   foreach counter $counters {

@@ -115,11 +115,30 @@ rounds in 50 minutes without clearing its overflow (the flow's own route of
 release 1.2 needed 42 rounds and 8.5 minutes), and was stopped.
 
 A last placement then spreads each group of cells that share their counters
-over a square that holds them at half density, from a fixed sequence of
-offsets, and pads each new cell by one site on either side for
-legalization. Its repair ended at -1.146 ns on placement estimates (against
-+0.198 ns packed), since the wires inside each group are longer; its route
-is recorded below.
+over a square that holds them at a set density (``DIRC_ECO_SPREAD``, 0.5 by
+default), from a fixed sequence of offsets, and pads each new cell by one
+site on either side for legalization. The longer wires inside each group
+cost setup on placement estimates:
+
+================================================  =======  =====  ==========  ==========================================
+counter logic                                     density  cells  setup (ns)  worst path
+================================================  =======  =====  ==========  ==========================================
+prefix adder and comparison (as routed below)     0.5      2,740  -1.146      ``drop_count`` through the events' ripple
+                                                                              adder, 20 levels of 0.2 to 0.5 ns
+the same, events added by a prefix adder too      0.5      2,992  -0.604      ``access_data[6]``: 1.76 ns of repeaters,
+                                                                              then 17 gates
+the same                                          0.75     2,992  -0.472      the same kind
+================================================  =======  =====  ==========  ==========================================
+
+The committed RTL patch is the last form (``dirc_fast_add`` for the events
+too). What remains on its worst path is the access registers' own drive
+(``sg13g2_sdfrbpq_1``, 0.82 ns into 0.105 pF), 650 um of repeaters and the
+gate delays of the spread logic; sizing those start registers, stronger
+repeaters and a density between the two are the next steps.
+
+The route of the spread placement at 0.5 (the form of the first row),
+again with every signal net removed and a fresh global route, ran the
+global route's overflow rounds past the flow's 42 (60 rounds by 23:00).
 
 Before and after
 ----------------

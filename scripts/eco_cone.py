@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Fan-in cones of changed registers, for a functional ECO
-
-Reads a netlist synthesized from the patched RTL (as Yosys JSON) and writes,
-as a Tcl file for flow/eco_counters.tcl, the cells that drive the D pins of
-the named registers back to registers, clock gates, macros and ports.
-"""
+"""Fan-in cones of changed registers for a functional ECO"""
 
 import argparse
 import fnmatch

@@ -25,7 +25,7 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 # ECO budgets
 [[goal]]
 figure = "cells_added"
-max = 3400
+max = 3500
 
 [[goal]]
 figure = "cells_removed"

@@ -87,10 +87,10 @@ review findings E1 to E9 in `doc/design_review.rst`). Run 021
 - The patched copy passes sign-off's lock, design, bench, coverage (100% of
   lines and branches) and mutant checks with twelve bench runs, among them
   `counters` and `drop_loop`, which fail on release 1.2's RTL.
-- The ECO adds 2,740 cone cells, 164 buffers beside the registers and ports
-  that the cones read and 228 repair buffers, removes 466 dead cells and
-  moves 4,806 decap cells beside the counters to make room; on placement
-  estimates the worst setup path reads +0.198 ns (release 1.2's database:
+- Packed at the counters, the ECO's cells (2,740 cone cells, 164 buffers
+  beside the registers and ports that the cones read, 228 repair buffers,
+  466 dead cells removed, 4,806 decap cells moved to make room) read
+  +0.198 ns of setup on placement estimates (release 1.2's database:
   +0.279 ns on the same estimates).
 - A route of the changed nets alone failed three times: the incremental
   global route did not end in 40 minutes, and with the overflow allowed the
@@ -102,9 +102,11 @@ review findings E1 to E9 in `doc/design_review.rst`). Run 021
   pins. The ECO therefore routes every signal net again, as the timing ECO
   does, and spreading the new cells is the next change.
 - The full reroute of the packed placement did not clear the global route's
-  overflow in 50 minutes. A placement that spreads each group of new cells
-  at half density ends its repair at -1.146 ns on placement estimates; its
-  route had not finished when this was written (`runs/021-eco.rst`).
+  overflow in 50 minutes. Spread at half density, the new cells' longer
+  wires cost setup: -1.146 ns on placement estimates, -0.604 ns once the
+  events' adder is a prefix adder too (the committed form), -0.472 ns at a
+  density of 0.75. The spread placement's full reroute had not finished its
+  global route in run 021 (`runs/021-eco.rst`).
 - Not yet run on an ECO database: sign-off of `signoff/dirc_pid_eco.toml`
   beyond lock, design, bench, coverage and mutants, the project's own checks,
   the views and the release bars. `make signoff` now builds and signs off
