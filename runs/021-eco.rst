@@ -7,7 +7,8 @@ project's own build folder, with run 020's flow results taken over by hard
 links. Each attempt ran ``flow/eco_counters.tcl`` through the flow's ``run``
 target on eight threads, first to the end of its repair only
 (``DIRC_ECO_STOP=repair``), to judge it on placement estimates, and then
-through routing.
+through routing. The attempts ran on the scripts of commits 857987e to
+f1d24bd, the last forms on f1d24bd's.
 
 Logic and timing
 ----------------
@@ -137,15 +138,21 @@ gate delays of the spread logic; sizing those start registers, stronger
 repeaters and a density between the two are the next steps.
 
 The route of the spread placement at 0.5 (the form of the first row),
-again with every signal net removed and a fresh global route, ran the
-global route's overflow rounds past the flow's 42 (60 rounds by 23:00).
+again with every signal net removed and a fresh global route on the flow's
+reserves, ran 85 overflow rounds in about 50 minutes without clearing the
+overflow, and was stopped, so no routed ECO database exists. The flow's own
+route of release 1.2 cleared it in 42 rounds, so the new cells still crowd
+the routing beside the counters at this density, or the block as routed by
+the flow had little room to spare; the congestion map of that route was not
+read.
 
 Before and after
 ----------------
 
 Release 1.2's figures are run 020's at sign-off. The ECO's are run 021's,
-from the final logic with the packed placement, on placement estimates where
-marked; its routed database was not reached, so no sign-off figure exists.
+from the prefix-adder logic with the packed placement, on placement
+estimates where marked; no routed ECO database was reached, so no sign-off
+figure exists.
 
 ==========================  =======================  ==============================
 figure                      release 1.2 (run 020)    ECO (run 021)

@@ -82,7 +82,7 @@ event (`doc/interface.rst`, "Register map"). It is built as an ECO on
 release 1.2's database, with release 1.2's sources and flow unchanged and
 the changes as patches in `eco/` (`doc/plan.rst`, "Counter-write ECO";
 review findings E1 to E9 in `doc/design_review.rst`). Run 021
-(`runs/021-eco.rst`) reached:
+(`runs/021-eco.rst`, scripts of commits 857987e to f1d24bd) reached:
 
 - The patched copy passes sign-off's lock, design, bench, coverage (100% of
   lines and branches) and mutant checks with twelve bench runs, among them
@@ -105,8 +105,9 @@ review findings E1 to E9 in `doc/design_review.rst`). Run 021
   overflow in 50 minutes. Spread at half density, the new cells' longer
   wires cost setup: -1.146 ns on placement estimates, -0.604 ns once the
   events' adder is a prefix adder too (the committed form), -0.472 ns at a
-  density of 0.75. The spread placement's full reroute had not finished its
-  global route in run 021 (`runs/021-eco.rst`).
+  density of 0.75. The spread placement's full reroute ran 85 global-route
+  overflow rounds in about 50 minutes without clearing the overflow and was
+  stopped (`runs/021-eco.rst`), so no routed ECO database exists yet.
 - Not yet run on an ECO database: sign-off of `signoff/dirc_pid_eco.toml`
   beyond lock, design, bench, coverage and mutants, the project's own checks,
   the views and the release bars. `make signoff` now builds and signs off
