@@ -58,8 +58,8 @@ foreach net [$block getNets] {
 }
 
 # Take out the fill cells alone. remove_fillers would take the decap cells
-# too, since their masters are spacers as well. The incremental global route
-# follows every edit from here on.
+# too, since their masters are spacers as well. Unless every net is routed
+# again, the incremental global route follows every edit from here on.
 set fill 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
