@@ -186,10 +186,12 @@ level's own timing from `signoff`.
 
 `make ci` runs the bench checks, and the counter-write ECO's patches with
 that configuration's design and bench checks, beside the flow through
-placement. A clean clone of commit cccce93 ran `scripts/ci.sh` (the flow on
-four threads, the bench checks on two) with an empty HOME and passed 13 of
-13 steps in 18 minutes 57 seconds, beside an ECO run of eight threads. A
-clean clone of commit 2160d12 ran `.ci/run` (the flow on eight threads, the bench
+placement. A clean clone of commit 028b40c ran `.ci/run` (the flow on
+eight threads, the bench checks on four) with an empty HOME, alone on the
+machine, and passed 13 of 13 steps in 20 minutes 28 seconds; commit cccce93
+passed the same steps through `scripts/ci.sh` in 18 minutes 57 seconds with
+four flow threads and two bench jobs, beside an ECO run. A clean clone of
+commit 2160d12 ran `.ci/run` (the flow on eight threads, the bench
 checks on four) with an empty HOME and passed 12 of 12 steps in 20 minutes
 2 seconds, beside a one-thread antenna probe; commit 853e213 took 37 minutes
 54 seconds at a lower priority beside two flow runs on the same machine;
