@@ -26,7 +26,7 @@ SLOTS ?= 8
 STAMPS = python3 $(ROOT)/scripts/stage_stamps.py $(WORK_HOME)
 STAMP_VARS = SLOTS=$(SLOTS)
 
-.PHONY: signoff-eco synth floorplan place cts route final eco_clock eco eco_source eco_rtl eco_counters views signoff ci clean
+.PHONY: signoff-eco synth floorplan place cts route final eco_clock eco eco_source eco_rtl eco_counters eco_counters_timing views signoff ci clean
 
 synth:
 	$(STAMPS) synth $(STAMP_VARS)
@@ -99,6 +99,7 @@ ECO_SOURCE := $(ROOT)/build/eco/src
 ECO_PATCHES := $(sort $(wildcard $(ROOT)/eco/*.patch))
 ECO_RTL_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/dirc_pid/eco_rtl
 ECO_COUNTERS_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/dirc_pid/eco_counters
+ECO_COUNTERS_TIMING_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/dirc_pid/eco_counters_timing
 eco_source:
 	rm -rf $(ROOT)/build/eco/next && mkdir -p $(ROOT)/build/eco/next
 	cd $(ROOT) && cp -r rtl tb model tests design.json $(ROOT)/build/eco/next/
@@ -116,10 +117,9 @@ eco_rtl: eco eco_source
 	$(STAMPS) eco_rtl $(STAMP_VARS)
 	$(ORFS) FLOW_VARIANT=eco_rtl VERILOG_FILES="$(sort $(wildcard $(ECO_SOURCE)/rtl/*.sv))" synth
 
-# The ECO itself (flow/eco_counters.tcl) on release 1.2's database, then the
-# flow's final report and GDS. A route of the changed nets alone did not
-# finish (run 021), so the ECO removes the wiring of every signal net and
-# routes them all again (DIRC_ECO_REROUTE=all).
+# The ECO itself (flow/eco_counters.tcl) on release 1.2's database, which
+# routes the changed nets and keeps the other nets' wiring where the router
+# leaves it, then the flow's final report and GDS.
 ECO_COUNTERS_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach m,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
 eco_counters: eco_rtl
@@ -131,10 +131,26 @@ eco_counters: eco_rtl
 		python3 scripts/eco_cone.py --netlist $(ECO_COUNTERS_RESULTS)/patched.json \
 			--registers 'u_config.g_counter[[]*[]].value[[]*[]]' --out $(ECO_COUNTERS_RESULTS)/cone.tcl && \
 		$(ORFS) FLOW_VARIANT=eco_counters RUN_SCRIPT=$(ROOT)/flow/eco_counters.tcl RUN_LOG_NAME_STEM=6_0_eco \
-			DIRC_ECO_SOURCE=$(ECO_RESULTS) DIRC_ECO_CONE=$(ECO_COUNTERS_RESULTS)/cone.tcl \
-			DIRC_ECO_REROUTE=all run && \
+			DIRC_ECO_SOURCE=$(ECO_RESULTS) DIRC_ECO_CONE=$(ECO_COUNTERS_RESULTS)/cone.tcl run && \
 		test -f $(ECO_COUNTERS_RESULTS)/6_1_fill.odb && \
 		$(ORFS) FLOW_VARIANT=eco_counters SKIP_REPORT_METRICS=1 do-6_report do-gds; }
+
+# Timing round of the counter-write ECO (flow/eco_counters_timing.tcl) on
+# sign-off's extraction of its routed database: drivers sized, the resized
+# cells legalized, the nets whose pins changed routed again; then the flow's
+# final report and GDS. Its database is the one that release 1.3 signs off.
+ECO_COUNTERS_SPEF = $(ROOT)/build/signoff/eco-counters-source
+eco_counters_timing: eco_counters
+	$(STAMPS) eco_counters_timing $(STAMP_VARS)
+	test -f $(ECO_COUNTERS_TIMING_RESULTS)/6_final.gds || { \
+		signoff run signoff/dirc_pid_eco.toml --only parasitics -D variant=eco_counters \
+			--out $(ECO_COUNTERS_SPEF) -j $(NUM_CORES) && \
+		$(ORFS) FLOW_VARIANT=eco_counters_timing RUN_SCRIPT=$(ROOT)/flow/eco_counters_timing.tcl \
+			RUN_LOG_NAME_STEM=6_0_eco DIRC_ECO_SOURCE=$(ECO_COUNTERS_RESULTS) \
+			DIRC_ECO_SPEF_DIR=$(ECO_COUNTERS_SPEF)/parasitics \
+			DIRC_ECO_START_DEF=$(ECO_RESULTS)/6_final.def run && \
+		test -f $(ECO_COUNTERS_TIMING_RESULTS)/6_1_fill.odb && \
+		$(ORFS) FLOW_VARIANT=eco_counters_timing SKIP_REPORT_METRICS=1 do-6_report do-gds; }
 
 # Hand-off views of the signed-off database (SIGNOFF_VARIANT) in $(VIEWS):
 # GDS, abstract, netlist, Liberty and SPEF at each corner, the SDC of each
@@ -161,15 +177,15 @@ SIGNOFF_FLAGS ?=
 signoff: $(VARIANT_TARGET)
 	signoff run signoff/dirc_pid.toml -D variant=$(SIGNOFF_VARIANT) -j $(NUM_CORES) $(SIGNOFF_FLAGS); verdict=$$?; \
 	VARIANT=$(SIGNOFF_VARIANT) NUM_CORES=$(NUM_CORES) scripts/own_checks.sh; own=$$?; \
-	$(MAKE) --no-print-directory eco_counters NUM_CORES=$(NUM_CORES); eco=$$?; \
+	$(MAKE) --no-print-directory eco_counters_timing NUM_CORES=$(NUM_CORES); eco=$$?; \
 	signoff run signoff/dirc_pid_eco.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS); eco_verdict=$$?; \
-	VARIANT=eco_counters CONFIG=signoff/dirc_pid_eco.toml NUM_CORES=$(NUM_CORES) scripts/own_checks.sh; eco_own=$$?; \
+	VARIANT=eco_counters_timing CONFIG=signoff/dirc_pid_eco.toml NUM_CORES=$(NUM_CORES) scripts/own_checks.sh; eco_own=$$?; \
 	exit $$((verdict | own | eco | eco_verdict | eco_own))
 
 # sign-off of the counter-write ECO alone, with the project's own checks
-signoff-eco: eco_counters
+signoff-eco: eco_counters_timing
 	signoff run signoff/dirc_pid_eco.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS); verdict=$$?; \
-	VARIANT=eco_counters CONFIG=signoff/dirc_pid_eco.toml NUM_CORES=$(NUM_CORES) scripts/own_checks.sh; own=$$?; \
+	VARIANT=eco_counters_timing CONFIG=signoff/dirc_pid_eco.toml NUM_CORES=$(NUM_CORES) scripts/own_checks.sh; own=$$?; \
 	exit $$((verdict | own))
 
 # the test command of the continuous integration

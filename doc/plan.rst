@@ -705,42 +705,66 @@ through. The cones start at 162 registers (the access address and data, the
 write and execute flags, the retimed reset, the 112 counter bits and the 15
 event registers) and at ``core_rst_n`` and ``test_mode`` through the reset
 bypass of scan. Each of those 164 registers and ports gets one
-``sg13g2_buf_2`` beside its driver for the new loads, so that its own net
-gains a single load and the new wire to the counters is a new net that the
-repair can buffer. The old cones of the counter registers, 466 cells, become
-dead once the D pins are moved, and are removed.
+``sg13g2_buf_16`` for the new loads, so that its own net gains a single load
+and the new wire to the counters, up to 650 um, is a new net driven by the
+kit's strongest buffer (a ``sg13g2_buf_2`` there needed 1.76 ns of repeaters,
+run 021). The 32 access data registers, whose written value starts the new
+paths, take the next drive (``sg13g2_sdfrbpq_2``, one site wider), which
+saves about 0.2 ns of clock-to-output into their nets. The old cones of the
+counter registers, 466 cells, become dead once the D pins are moved, and are
+removed.
 
 The counter registers lie in the box x 1,184 to 1,712 um, y 687 to 888 um.
 Filler takes 6,660 um2 of that box, mostly in gaps of one to three sites, and
-decap cells 46,100 um2. The decap cells within 20 um of the box are lifted.
-Each counter's 16 registers lie within about 110 um of each other, so each
-new cell starts at the mean place of the registers of the counters whose
-cone holds it, spread over a square that holds its group at half density
-(packed from one point, the cells filled three clusters at full density
-whose pins no route could reach, run 021), and is legalized from there with
-every start cell locked and one site of padding on either side. The lifted
-decap cells then go back under their own names, in their own sites where those are free and in the nearest free sites
-otherwise. The decap capacitance therefore stays exactly as placed.
+decap cells 46,100 um2. The decap cells within 60 um of the box are lifted
+(7,766 cells). Each new cell starts at the mean place of the registers of the
+counters whose cone holds it, and a global placement of the new cells alone,
+with every start cell locked, places them by wire length and density; it is
+stopped at an overflow of 0.3, since with 83% of the core fixed its overflow
+does not fall below 0.2, and the cells are legalized from there with one
+site of padding on either side. Every form without that global placement
+(packed from the counters' centres, or spread over squares at densities of
+0.35 to 1.0) put each counter's cells in a random order: 676 mm more global
+route and about 4,000 gcells' overflow on the horizontal tracks over the
+counters after the first round, against 116 for release 1.2, and no
+convergence in 50 rounds. With it, 220 mm more and 139 (run 022). The lifted
+decap cells then go back under their own names, in their own sites where
+those are free and in the nearest free sites otherwise. The decap
+capacitance therefore stays exactly as placed.
 
 Route and timing
 ~~~~~~~~~~~~~~~~
 
 The new logic is repaired on placement estimates with every start cell but
 the counter registers, and every start net, held, so that the repair sizes
-and buffers only what the patch made and the counters' D pins. Long new wires are buffered by length (300 um), and the setup
-repair then only sizes cells and swaps pins: with its own buffering it strung
-22 ``sg13g2_buf_1`` in a row on one counter input.
+and buffers only what the patch made and the counters' D pins. The design
+repair buffers for slew, capacitance and fanout, not by wire length, and the
+setup repair then only sizes cells and swaps pins: with its own buffering it
+strung 22 ``sg13g2_buf_1`` in a row on one counter input (run 021), and read
+-0.42 ns where sizing alone read -0.21 ns (run 022). On placement estimates
+the ECO's paths then meet the period with release 1.2's own worst slack,
++0.279 ns, left as the worst (run 022).
 
-The plan was to route only the changed nets and keep the rest of release
-1.2's wiring. That failed in run 021: the legalizer packs the new cells at
-full density around three start points, and their pins, where decap cells
-stood, lie under wiring routed for a region without pins, so the changed
-nets' global route overflowed and their detailed route left some 40,000
-violations, mostly shorts with the kept wiring. The ECO therefore removes
-the wiring of every signal net and routes the block again from a fresh
-global route with the flow's reserves (``DIRC_ECO_REROUTE=all``), as the
-timing ECO does. A route of the changed nets alone needs the new cells
-spread at the block's own density first.
+Only the changed nets are routed, and the rest of release 1.2's wiring
+stays where the router leaves it. In run 021 that failed three times with
+the cells packed or spread in random order (the global route overflowed,
+and the detailed route's first passes left 19,000 to 40,000 violations,
+after which the runs were stopped). With the cells placed by wire length
+(run 022), the incremental global route of the 3,471 changed nets ends
+without overflow, and the detailed route's first three passes hold some
+5,800 violations with the kept wiring, which its fourth pass, ripping up
+every net in each window, clears but for 145; the fifth ends clean. About
+5,700 nets are rerouted in all.
+
+Around the kept wiring some new nets run several times longer than placed
+(about 100 fF for 50 um), so the routed ECO missed setup by 2.2 ns at
+sign-off where its placement estimates met the period. A timing round
+(``flow/eco_counters_timing.tcl``, ``make eco_counters_timing``) therefore
+reads sign-off's extraction of the routed ECO, sizes the drivers on the
+failing paths (no new buffers, which would need sites among the kept
+cells), legalizes the resized cells with every other cell locked, and
+routes the nets whose pins changed, as the ECO does. Its database is the
+one that release 1.3 signs off.
 
 Budgets
 ~~~~~~~
@@ -750,9 +774,11 @@ figure              budget      basis
 ==================  ==========  =============================================
 cells added         3,500       2,992 cone cells, 164 buffers, repair
 cells removed       500         466 cells of the old cones
-cells moved         5,300       the 5,222 lifted decap cells at most
-nets rerouted       6,000       about 3,500 changed nets and their neighbours;
-                                every signal net while the full reroute stands
+cells moved         8,000       the 7,766 lifted decap cells and the 32
+                                resized access registers at most (5,300, for
+                                the 5,222 decap cells of a 20 um margin,
+                                until run 022)
+nets rerouted       6,000       about 3,500 changed nets and their neighbours
 setup slack         +0.070 ns   release 1.2
 hold slack          +0.024 ns   release 1.2
 decap               2.7 nF      every decap cell kept

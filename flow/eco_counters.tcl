@@ -15,30 +15,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The timer's own commands give seconds.
-proc report_slack { tag } {
-  puts "eco: $tag: setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]] ns,\
-    hold [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns,\
-    setup TNS [format %.3f [expr {[sta::total_negative_slack_cmd max] * 1e9}]] ns"
-}
-
-# Each signal net's pins with their instances' places, to find afterwards
-# the nets whose wiring no longer fits.
-proc net_signature { net } {
-  set pins {}
-  foreach term [$net getITerms] {
-    set inst [$term getInst]
-    lappend pins "[$inst getName]/[[$term getMTerm] getName]@[join [$inst getLocation] ,]@[[$inst getMaster] getName]"
-  }
-  foreach term [$net getBTerms] {
-    lappend pins "port/[$term getName]"
-  }
-  return [lsort $pins]
-}
-
-proc is_signal { net } {
-  return [expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}]
-}
+source [file join [file dirname [info script]] eco_common.tcl]
 
 # Time on placement estimates: the new nets have no extraction until they
 # are routed, and the resizer stops when it estimates after reading a SPEF.
@@ -69,19 +46,9 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $fill fill cells removed"
 source [file join [file dirname [info script]] global_route.tcl]
-# The flow reserves two thirds of Metal2 and half of Metal3 for pin access
-# and still needed 42 extra rounds to clear overflow. The routed wiring
-# stays here and only the changed nets need guides, whose maze route on the
-# flow's reserves ran 40 minutes without an end in the crowded tiles beside
-# the counters (run 021), so the ECO's global route reserves less.
-set full_route [env_var_equals DIRC_ECO_REROUTE all]
-if {!$full_route} {
-  if {![env_var_equals DIRC_ECO_GRT_RESERVE flow]} {
-    set_global_routing_layer_adjustment Metal2 0.3
-    set_global_routing_layer_adjustment Metal3 0.3
-  }
-  global_route -start_incremental
-}
+# The routed wiring stays, and the global route follows every edit from here
+# on, so that only the changed nets get new guides, on the flow's reserves.
+global_route -start_incremental
 
 # Index the registers by their RTL names, without the suffix that synthesis
 # appends after a dollar sign and without the database's escapes. A few carry names that the flow gave them
@@ -116,17 +83,17 @@ proc find_register { name } {
 puts "eco: [dict size $registers] registers indexed"
 
 # Find or make the net of one cone connection. A register or port that the
-# new logic reads gets a buffer of its own beside its driver, so that its
-# start net gains one load and keeps its wiring nearly as it was, and the
-# repair below can buffer the new wire to the counters, which lie up to
-# 650 um from the access registers.
+# new logic reads gets a buffer of its own, so that its start net gains one
+# load. The buffer is the strongest of the kit (sg13g2_buf_16): it drives the
+# new wire of up to 650 um to the counters in about 0.37 ns, where a
+# sg13g2_buf_2 needed a chain of repeaters of 1.76 ns (run 021).
 set new_nets [dict create]
 set taps [dict create]
 proc tap_net { key net x y } {
   if {![dict exists $::taps $key]} {
     set index [dict size $::taps]
-    set tap [odb::dbInst_create $::block [$::db findMaster sg13g2_buf_2] eco_tap_$index]
-    set output [odb::dbNet_create $::block eco_tap_$index]
+    set tap [odb::dbInst_create $::block [$::db findMaster sg13g2_buf_16] eco_tap_$index]
+    set output [odb::dbNet_create $::block eco_tap_net_$index]
     [$tap findITerm A] connect $net
     [$tap findITerm X] connect $output
     $tap setLocation $x $y
@@ -187,6 +154,21 @@ foreach cell $eco_cells {
 }
 puts "eco: [llength $added] cone cells added, [dict size $new_nets] nets made,\
   [dict size $taps] registers and ports buffered"
+
+# The written value leaves the access registers (sg13g2_sdfrbpq_1) 0.6 ns
+# after the counters' clock and takes 0.85 ns into its start net and buffer
+# (run 021), which leaves the counters' new logic too little of the period.
+# Those registers take the next drive, one site wider, and may move by that
+# site in legalization.
+set resized [dict create]
+foreach inst [$block getInsts] {
+  if {[string match "u_config.access_data*" [string map {\\ ""} [$inst getName]]]
+      && [[$inst getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
+    dict set resized $inst [$inst getLocation]
+    $inst swapMaster [$db findMaster sg13g2_sdfrbpq_2]
+  }
+}
+puts "eco: [dict size $resized] access registers resized"
 
 # Move each counter register's D pin to the new logic
 set old_nets {}
@@ -302,10 +284,8 @@ dict for {counter places} $centre {
   dict set centre $counter [list [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]]
 }
 # Spread each group of cells that share their counters over a square that
-# holds them at half density, since packed from one point by the legalizer
-# they filled three clusters at full density whose pins the global route
-# could not reach (run 021). The offsets come from a fixed sequence, so that
-# runs repeat.
+# holds them at half density. This is the start of the global placement
+# below; the offsets come from a fixed sequence, so that runs repeat.
 set group_area [dict create]
 foreach inst $added {
   set group [lsort -integer [dict get $member $inst]]
@@ -318,9 +298,6 @@ foreach inst $added {
   }
 }
 set spread_density 0.5
-if {[env_var_exists_and_non_empty DIRC_ECO_SPREAD]} {
-  set spread_density $::env(DIRC_ECO_SPREAD)
-}
 set sequence 12345
 foreach inst $added {
   set counters [dict get $member $inst]
@@ -362,7 +339,8 @@ foreach inst $added {
 proc lock_start_cells {} {
   set locked {}
   foreach inst [$::block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::masters [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::masters [$inst getName]]
+        && ![dict exists $::resized $inst]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -378,10 +356,13 @@ proc unlock { cells } {
 
 # Make room beside the counters. Their gaps are mostly one to three sites
 # wide, too narrow for the new cells, and decap cells hold 44% of the area
-# there. The decap cells within 20 um of the counter registers come out here
+# there. The decap cells within 60 um of the counter registers come out here
 # and go back once the new cells are placed, in their own places where those
-# are still free and in the nearest free sites otherwise.
-set margin [expr {20 * $dbu}]
+# are still free and in the nearest free sites otherwise. Within 20 um the
+# new cells moved up to 188 um in legalization and the setup slack on
+# placement estimates varied from -0.42 to -0.19 ns between start forms;
+# within 60 um, up to 113 um and +0.011 ns (run 022).
+set margin [expr {60 * $dbu}]
 set box_x0 [expr {$counters_x0 - $margin}]
 set box_y0 [expr {$counters_y0 - $margin}]
 set box_x1 [expr {$counters_x1 + $margin}]
@@ -400,10 +381,25 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $lifted_decaps] decap cells lifted beside the counters"
 
-# Legalize the new cells from their start places among the locked start
-# cells. A global placement of the new cells alone among the fixed ones did
-# not converge (GPL-0305, overflow held at 0.2 with 83% of the core fixed).
+# Place the new cells among the locked start cells by a global placement of
+# their own, then legalize them with a site of padding on either side. Each
+# start form without it (packed from the counters' centres, or spread at a
+# density of 0.35 to 1.0) placed the cells of each counter in a random order,
+# added 676 mm of global route to the block, and overflowed the horizontal
+# tracks over the counters (4,000 gcells' overflow after the first round,
+# against 116 for release 1.2). The global placement added 220 mm and left
+# 139 (run 022). Its overflow does not fall below 0.2 with 83% of the core
+# fixed, which stopped an earlier run at its target of 0.1 (GPL-0305), so it
+# stops at 0.3 and legalization takes over. The resized access registers
+# are held in place for it.
 set locked [lock_start_cells]
+dict for {inst place} $resized {
+  $inst setPlacementStatus LOCKED
+}
+global_placement -density 0.9 -overflow 0.3
+dict for {inst place} $resized {
+  $inst setPlacementStatus PLACED
+}
 set_placement_padding -instances [get_cells eco_*] -left 1 -right 1
 detailed_placement
 set_placement_padding -instances [get_cells eco_*] -left 0 -right 0
@@ -441,11 +437,13 @@ puts "eco: [llength $held_nets] start nets held for the repair"
 estimate_parasitics -placement
 report_slack "after the patch, placement estimates"
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3
-# Long new wires get buffers by length, since the setup repair's own
-# buffering strung 22 sg13g2_buf_1 in a row on one counter input and still
-# missed by 1.17 ns on placement estimates. It only sizes cells and swaps pins
-# then.
-repair_design -max_wire_length 300 -verbose
+# The design repair buffers for slew, capacitance and fanout only: repeaters
+# by wire length put 1.76 ns of sg13g2_buf_4 on the written value's wire
+# (run 021). The setup repair's own buffering strung 22 sg13g2_buf_1 in a row
+# on one counter input and still missed by 1.17 ns on placement estimates
+# (run 021), and with it allowed the slack was -0.42 ns against -0.21 ns
+# without (run 022), so it only sizes cells and swaps pins.
+repair_design -verbose
 repair_timing -setup -setup_margin 0.3 -max_iterations 400 -skip_buffering -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 estimate_parasitics -placement
@@ -504,6 +502,11 @@ foreach inst $decaps entry $lifted_decaps {
   }
 }
 puts "eco: [llength $moved_decaps] decap cells moved, [expr {[llength $decaps] - [llength $moved_decaps]}] back in place"
+dict for {inst place} $resized {
+  if {[$inst getLocation] ne $place} {
+    lappend moved_decaps [$inst getName]
+  }
+}
 check_placement -verbose
 
 set moved_file [open $::env(RESULTS_DIR)/moved_cells.txt w]
@@ -528,28 +531,19 @@ foreach net [$block getNets] {
 }
 puts "eco: $changed nets changed, their wiring removed"
 
-# With DIRC_ECO_REROUTE=all the wiring of every signal net goes, and a fresh
-# global route with the flow's reserves gives every net its guides, as after
-# the flow's own placement. A route of the changed nets alone left 40,257
-# violations after the router's first pass, 27,000 of them shorts with the
-# wiring that stayed (run 021).
-if {$full_route} {
-  set destroyed 0
-  foreach net [$block getNets] {
-    if {[is_signal $net] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-  }
-  puts "eco: wiring of $destroyed more nets removed"
-  global_route -congestion_iterations 30 -allow_congestion -verbose
-} else {
-  # The maze route of the changed nets alone ran 40 minutes without an end on
-  # the crowded tiles beside the counters (run 021), so the global route
-  # stops after a few rounds and leaves what overflow remains to the
-  # detailed route.
-  global_route -end_incremental -congestion_iterations 10 -allow_congestion -verbose
-}
+# Route the changed nets. With the new cells placed by wire length, their
+# global route ended without overflow (3,471 nets). The detailed route keeps
+# every other net's wiring but moves what stands in the way: its first three
+# passes held about 5,800 violations with the kept wiring (2,155 Metal1
+# spacing at pins beside the new and moved cells), and the fourth, which
+# rips up every net in each window, cleared all but 145 (run 022). Release
+# 1.2's timing ECO, and the route attempts of run 021, were judged after one
+# or two passes. The overflow is allowed so that a few rounds cannot stop the
+# run; the detailed route then has the last word.
+global_route -end_incremental -congestion_iterations 10 -allow_congestion -verbose
+# The changed nets find their way around the kept wiring, so that some new
+# nets come out several times longer than placed; the timing round
+# (flow/eco_counters_timing.tcl) repairs on sign-off's extraction.
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
   -droute_end_iter 64 -verbose 1
 source [file join [file dirname [info script]] antenna_rounds.tcl]
@@ -564,5 +558,10 @@ check_placement -verbose
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 
+# The timer reads the extraction only through a SPEF: without it, this report
+# still read the placement estimates (+0.279 ns where sign-off read -2.21 ns
+# in run 022).
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_1_eco.spef
+read_spef $::env(RESULTS_DIR)/6_1_eco.spef
 report_slack "after the ECO, own extraction"

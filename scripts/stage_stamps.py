@@ -12,7 +12,8 @@ builds them again. Unchanged stages keep their results whatever the dates.
 
 Usage: stage_stamps.py [--adopt] WORK_HOME STAGE [NAME=VALUE ...]
 STAGE is the last stage that the make target builds (synth, floorplan,
-place, cts, route, finish, eco_clock, eco, eco_rtl or eco_counters); later
+place, cts, route, finish, eco_clock, eco, eco_rtl, eco_counters or
+eco_counters_timing); later
 stages are left alone. --adopt records
 the present content as built and removes nothing: it is for a build folder
 whose results are known to come from the present files but that was made
@@ -48,8 +49,12 @@ STAGES = [
     ("eco", "*", [], ["flow/eco.tcl", "flow/antenna_rounds.tcl", "flow/drive_sizing.tcl",
                       "flow/decap.tcl", "flow/decap_cells.tcl"], "eco"),
     ("eco_rtl", "*", [], ["eco/*.patch"], "eco_rtl"),
-    ("eco_counters", "*", [], ["flow/eco_counters.tcl", "scripts/eco_cone.py", "flow/antenna_rounds.tcl",
-                               "flow/global_route.tcl"], "eco_counters"),
+    ("eco_counters", "*", [], ["flow/eco_counters.tcl", "flow/eco_common.tcl", "scripts/eco_cone.py",
+                               "flow/antenna_rounds.tcl", "flow/global_route.tcl"], "eco_counters"),
+    ("eco_counters_timing", "*", [], ["flow/eco_counters_timing.tcl", "flow/eco_common.tcl",
+                                      "flow/antenna_rounds.tcl", "flow/global_route.tcl",
+                                      "signoff/dirc_pid_eco.toml", "signoff/dirc_pid.common.toml"],
+     "eco_counters_timing"),
 ]
 
 

@@ -8,7 +8,7 @@ patience = 4
 [vars]
 power_run = "test=workload"
 stage = "6_final"
-variant = "eco_counters"
+variant = "eco_counters_timing"
 
 # The patched RTL, synthesized with the flow's settings (make eco_rtl), and
 # the ECO's database (make eco_counters)
@@ -33,7 +33,7 @@ max = 500
 
 [[goal]]
 figure = "cells_moved"
-max = 5300
+max = 8000
 
 [[goal]]
 figure = "nets_rerouted"
