@@ -181,24 +181,27 @@ the slow corner.
 id   failing case                                                    severity  fix                                                 covered by
 ===  ==============================================================  ========  ==================================================  ============================
 E1   one subtractor behind a select of the addressed counter, ahead  serious   each counter subtracts on its own, with the count,  run 021: +0.198 ns on
-     of each incrementer: 28 levels from ``access_address[1]``,                the events and the negated written value in one     placement estimates after
-     -0.688 ns with no wire; the access registers lie 620 um south             carry-save stage ahead of a parallel-prefix adder   repair; sign-off timing
-     of the counters, whose clock arrives 0.475 ns earlier                     whose terms synthesis keeps                         not reached (open)
-E2   1,045 new cells need 5,818 sites in gaps of four or more; the   serious   the decap cells within 20 um of the counters are    run 021: every new cell
-     fill near the counters is in gaps of one to three sites, and              lifted, the new cells legalized, and the decap      legal, the 5,222 decap
-     the decap there is the whole 2.7 nF budget                                cells put back under their own names                cells back; sign-off's
-                                                                                                                                   placement check not reached
-E3   773 of 1,045 new cells connect only to new cells and have no    moderate  each new cell starts at the registers of the        run 021: largest
-     start place                                                               counters whose cone holds it                        legalization move 88 um
-E4   the rebuilt reset bypass drives 105 loads from one              moderate  a buffer beside each register and port that the     run 021: 39 fanout and 49
-     ``sg13g2_inv_1``; 30 new nets over the fanout limit; the                  cones read; the new logic repaired on placement     length repairs; sign-off's
-     timing ECO's repair cannot buffer nets missing from the SPEF              estimates with every start cell and net held        electrical check not
-                                                                                                                                   reached (open)
-E5   the plan's cause of the 1,600 route violations (decaps under    moderate  cause struck from the plan; a route of the          run 021: three attempts
-     routed Metal1) cannot hold: no signal net has Metal1 wiring               changed nets alone tried three times, then the      failed; cause recorded
-                                                                               full reroute                                        (dense new cells)
-E6   the frozen placement exceptions list only the removed cells,    minor     the exceptions are generated from the ECO's lists   sign-off's frozen check
-     not the cells that must move                                              of removed and moved cells                          not reached (open)
+     of each incrementer: 28 levels from ``access_address[1]``,                the events and the negated written value in one     placement estimates;
+     -0.688 ns with no wire; the access registers lie 620 um south             carry-save stage ahead of a parallel-prefix adder   run 022: -2.21 ns routed,
+     of the counters, whose clock arrives 0.475 ns earlier                     whose terms synthesis keeps                         then the timing round at
+                                                                                                                                   sign-off (see run 022)
+E2   1,045 new cells need 5,818 sites in gaps of four or more; the   serious   the decap cells within 60 um of the counters are    run 022: every new cell
+     fill near the counters is in gaps of one to three sites, and              lifted, the new cells placed and legalized, and     legal, the 7,766 decap
+     the decap there is the whole 2.7 nF budget                                the decap cells put back under their own names      cells back; sign-off's
+                                                                                                                                   placement check
+E3   773 of 1,045 new cells connect only to new cells and have no    moderate  a global placement of the new cells alone, with     run 022: 220 mm of new
+     start place                                                               every start cell locked, from the registers of      global route and 139
+                                                                               the counters whose cone holds each                  gcells' overflow
+E4   the rebuilt reset bypass drives 105 loads from one              moderate  a buffer for each register and port that the        run 022: sign-off's
+     ``sg13g2_inv_1``; 30 new nets over the fanout limit; the                  cones read; the new logic repaired on placement     electrical check on the
+     timing ECO's repair cannot buffer nets missing from the SPEF              estimates with every start cell and net held        routed ECO
+E5   the plan's cause of the 1,600 route violations (decaps under    moderate  cause struck from the plan; the changed nets        run 022: route clean at
+     routed Metal1) cannot hold: no signal net has Metal1 wiring               alone routed with the cells placed by wire length,  the fifth pass; the
+                                                                               and the detailed route run past its third pass      earlier runs had stopped
+                                                                                                                                   after one or two
+E6   the frozen placement exceptions list only the removed cells,    minor     the exceptions are generated from the ECO's lists   run 022: sign-off counts
+     not the cells that must move                                              of removed and moved cells, without decap cells     no decap cell; frozen
+                                                                                                                                   check
 E7   five counter bits carry flow names (``_300912_``), so a lookup  minor     registers are found by name and else by the net     run 021: 112 D pins moved
      by instance name finds 107 of 112                                         that their Q drives
 E8   a write in the first cycle after a reset ends cannot be made:   minor     the bench writes with the first request after each  ``counters``

@@ -774,10 +774,10 @@ figure              budget      basis
 ==================  ==========  =============================================
 cells added         3,500       2,992 cone cells, 164 buffers, repair
 cells removed       500         466 cells of the old cones
-cells moved         8,000       the 7,766 lifted decap cells and the 32
-                                resized access registers at most (5,300, for
-                                the 5,222 decap cells of a 20 um margin,
-                                until run 022)
+cells moved         5,300       set for the 5,222 decap cells lifted within
+                                20 um; sign-off counts no decap cell (run
+                                022), so the figure holds the resized start
+                                cells that moved
 nets rerouted       6,000       about 3,500 changed nets and their neighbours
 setup slack         +0.070 ns   release 1.2
 hold slack          +0.024 ns   release 1.2

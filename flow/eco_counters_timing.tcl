@@ -72,17 +72,28 @@ source [file join [file dirname [info script]] global_route.tcl]
 global_route -start_incremental
 
 # Size only: new buffers would need new sites among the kept cells, and the
-# misses come from drivers of one or two drive strengths on long wires.
-repair_timing -setup -setup_margin 0.1 -max_iterations 400 -skip_buffering \
-  -skip_gate_cloning -verbose
+# misses come from drivers of one or two drive strengths on long wires. The
+# margin leaves room for the kept nets that the router moves beside the
+# rerouted ones: at 0.1 ns, a K-bank path repaired to +0.104 ns read
+# -0.740 ns after the route (run 022); at 0.2 ns the sizing ends at
+# +0.051 ns. Pin swaps are left out: with the global route following the
+# edits, a resized driver of a new net stopped a repair at 0.3 ns
+# (RSZ-0074), and sizing before the global route follows the edits crashed
+# in the router's callback on the first pin swap.
+repair_timing -setup -setup_margin 0.2 -max_iterations 400 -skip_buffering \
+  -skip_gate_cloning -skip_pin_swap -verbose
 report_slack "after sizing, sign-off's extraction"
 
-# Legalize the resized cells with every other cell locked
+# Legalize the resized cells with every other cell locked but the decap
+# cells, which have no signal pin and which sign-off's frozen check does not
+# count: with those locked too, two buffers sized up found no site
+# (DPL-0036, run 022).
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && ![string match "sg13g2_decap_*" [dict get $masters $name]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

@@ -27,8 +27,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 
-# stage name, file prefix, config.mk sections, input files, flow variant;
-# the prefix "*" takes the variant's whole folders
+# stage name, file prefix, config.mk sections, input files, flow variants
+# (separated by spaces); the prefix "*" takes the variants' whole folders
 STAGES = [
     ("synth", "1", ["design", "constraints", "SRAM views", "corners", "synthesis"],
      ["rtl/*.sv", "constraints/dirc_pid.sdc"], "base"),
@@ -54,7 +54,7 @@ STAGES = [
     ("eco_counters_timing", "*", [], ["flow/eco_counters_timing.tcl", "flow/eco_common.tcl",
                                       "flow/antenna_rounds.tcl", "flow/global_route.tcl",
                                       "signoff/dirc_pid_eco.toml", "signoff/dirc_pid.common.toml"],
-     "eco_counters_timing"),
+     "eco_counters_round1 eco_counters_timing"),
 ]
 
 
@@ -144,7 +144,7 @@ def main():
             print(f"stage_stamps: {name} recorded as built from the present files")
             stamp.write_text(hashes[name] + "\n")
         elif stale:
-            removed = remove_stage(work, prefix, variant)
+            removed = sum(remove_stage(work, prefix, one) for one in variant.split())
             if old:
                 print(f"stage_stamps: {name} inputs changed, removed {removed} files")
             elif removed:

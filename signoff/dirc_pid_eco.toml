@@ -33,7 +33,7 @@ max = 500
 
 [[goal]]
 figure = "cells_moved"
-max = 8000
+max = 5300
 
 [[goal]]
 figure = "nets_rerouted"
