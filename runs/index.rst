@@ -37,6 +37,9 @@ run  stage reached                  commit   WNS (ns)              TNS (ns)    h
 021  counter-write ECO on run       b85cba8  +0.198 (placement     0.000       +0.011        --        --          --
      020's database, placed and              estimates)
      repaired; route not finished
+022  counter-write ECO on run       6790dd0  +0.088 (c)            0.000 (c)   +0.028 (c)    0         0           1,594,282
+     020's database, routed, two
+     timing rounds, sign-off run
 ===  =============================  =======  ====================  ==========  ============  ========  ==========  ===============
 
 (a) before the clock tree, at the SRAM inputs. (b) trial global route. The DRC
@@ -66,6 +69,9 @@ recorded with ``--record``. ``runs/020-clean.rst`` records release 1.2's
 
 ``runs/021-eco.rst`` records the counter-write ECO of release 1.3: its
 logic and placement forms, the route attempts and what is open.
+``runs/022-eco.rst`` records its placement by a global placement of the new
+cells, the route of the changed nets alone, the timing rounds and their
+sign-off runs.
 
 ``runs/011-views.rst`` records the hand-off views and the three power results
 built from run 010's database; ``runs/015-clean.rst`` those of run 015's.

@@ -81,37 +81,51 @@ instead of clearing the counter, so that a read and write-back loses no
 event (`doc/interface.rst`, "Register map"). It is built as an ECO on
 release 1.2's database, with release 1.2's sources and flow unchanged and
 the changes as patches in `eco/` (`doc/plan.rst`, "Counter-write ECO";
-review findings E1 to E9 in `doc/design_review.rst`). Run 021
-(`runs/021-eco.rst`, scripts of commits 857987e to f1d24bd) reached:
+review findings E1 to E9 in `doc/design_review.rst`). Runs 021 and 022
+(`runs/021-eco.rst`, `runs/022-eco.rst`) reached:
 
 - The patched copy passes sign-off's lock, design, bench, coverage (100% of
   lines and branches) and mutant checks with twelve bench runs, among them
   `counters` and `drop_loop`, which fail on release 1.2's RTL.
-- Packed at the counters, the ECO's cells (2,740 cone cells, 164 buffers
-  beside the registers and ports that the cones read, 228 repair buffers,
-  466 dead cells removed, 4,806 decap cells moved to make room) read
-  +0.198 ns of setup on placement estimates (release 1.2's database:
-  +0.279 ns on the same estimates).
-- A route of the changed nets alone failed three times: the incremental
-  global route did not end in 40 minutes, and with the overflow allowed the
-  detailed route's first pass left 40,257 and about 19,000 violations, mostly
-  shorts with the wiring that stayed. The cause is the new cells' placement:
-  each starts at the centre of its counters, and the legalizer packs them at
-  full density in three clusters (`runs/021-eco-cells.png`), 10,000 or so
-  pins where decap cells stood under wiring routed for a region without
-  pins. The ECO therefore routes every signal net again, as the timing ECO
-  does, and spreading the new cells is the next change.
-- The full reroute of the packed placement did not clear the global route's
-  overflow in 50 minutes. Spread at half density, the new cells' longer
-  wires cost setup: -1.146 ns on placement estimates, -0.604 ns once the
-  events' adder is a prefix adder too (the committed form), -0.472 ns at a
-  density of 0.75. The spread placement's full reroute ran 85 global-route
-  overflow rounds in about 50 minutes without clearing the overflow and was
-  stopped (`runs/021-eco.rst`), so no routed ECO database exists yet.
-- Not yet run on an ECO database: sign-off of `signoff/dirc_pid_eco.toml`
-  beyond lock, design, bench, coverage and mutants, the project's own checks,
-  the views and the release bars. `make signoff` now builds and signs off
-  the ECO after release 1.2 and fails while the ECO does.
+- The new cells (2,992 cone cells, 164 buffers for the registers and ports
+  that the cones read) are placed by a global placement of their own among
+  the locked start cells (`flow/eco_counters.tcl`); placed in random order
+  they overflowed the global route over the counters and missed setup.
+  Only the 3,507 changed nets are routed; the rest of release 1.2's wiring
+  stays where the detailed router leaves it, and the route is clean.
+- Around the kept wiring some new nets ran several times longer than
+  placed, and that database missed setup by 2.21 ns at sign-off. A timing
+  round on sign-off's extraction (`flow/eco_counters_timing.tcl`) sizes the
+  drivers and routes again the nets whose pins changed.
+- One timing round at a margin of 0.1 ns (run 022, r1t) met the written
+  value's paths but left a K-bank queue count-gate enable of release 1.2's
+  own at -0.740 ns, whose kept nets the router had moved beside the
+  rerouted ones. A second round at 0.2 ns, without pin swaps and with the
+  decap cells free to make room (c3), sized 48 cells and rerouted 98 nets.
+- Sign-off of `signoff/dirc_pid_eco.toml` on that database (run 022, c3;
+  scripts of commit 6790dd0, in the project's build folder, not from a
+  clean checkout) gave SIGNOFF FAIL with 29 checks passed: setup
+  +0.088 ns at the slow corner (release 1.2: +0.070 ns), hold +0.028 ns at
+  the fast corner (+0.024 ns), gate-level simulation, equivalence
+  with the resynthesized patched RTL, the RTL check, crossings, frozen
+  (ports, pins, pin order, outline, clock tree and placement kept, 466
+  removed and 73 moved cells listed with their reason), placement, routing,
+  antenna, electrical, power (127.97 mW), IR drop (0.68%), DRC, LVS and
+  the port-register skew (0.488 ns against 0.5). Two failed: the goal of
+  6,000 nets rerouted (6,027: the second round's route moved 154 more kept
+  nets; cells added 3,228, removed 466, moved 73, all within their
+  goals), and the record, which has no row for this configuration until a
+  `--record` run writes one. The own checks passed 6 of 6 (idle 13.6% and
+  25% load 37.6% of full load, 95.7% of flops behind clock gates); decap
+  2,700 pF, every cell kept.
+- The committed `make eco_counters_timing` runs two rounds in a row with
+  the second round's settings; the database above came from a first round
+  at 0.1 ns with pin swaps and a second with the committed settings, so a
+  clean build will not repeat it exactly.
+- Not yet run: a clean `make signoff` of both configurations, `--record`,
+  `--release`, the views and the power reports from the ECO's database.
+  `make signoff` builds and signs off the ECO after release 1.2 and fails
+  while the ECO does.
 
 The RTL, reference model and testbench are complete at full size, and the
 testbench passes all ten runs with full coverage and the mutant bars.
@@ -227,9 +241,10 @@ insertion and skew, and the power ratios).
 | `make views-faults` | damaged copies of the built views, each of which the views check must fail |
 | `make eco_source` | applies the patches in `eco/` (release 1.3's counter write: RTL, testbench, reference model, design description) to a copy of the sources under `build/eco/src` and writes the copy's cases with the patched generator; a patch that no longer applies stops it |
 | `make eco_rtl` | synthesizes the patched copy with the flow's settings |
-| `make eco_counters` | the counter-write ECO on release 1.2's database (`flow/eco_counters.tcl`): the patched cones added, the old ones removed, the decap cells beside the counters lifted and put back, the new logic repaired, every signal net routed again, then the final report and GDS |
+| `make eco_counters` | the counter-write ECO on release 1.2's database (`flow/eco_counters.tcl`): the patched cones added, the old ones removed, the decap cells beside the counters lifted, the new cells placed by a global placement of their own and legalized, the decap cells put back, the new logic repaired, the changed nets routed, then the final report and GDS |
+| `make eco_counters_timing` | the counter-write ECO's timing round (`flow/eco_counters_timing.tcl`): sign-off's extraction of the ECO's database, drivers sized, resized cells legalized, the nets whose pins changed routed again, then the final report and GDS; its database is the one that `signoff/dirc_pid_eco.toml` signs off |
 | `make signoff` | the whole flow from a clean checkout, both ECO rounds, `signoff run signoff/dirc_pid.toml` and the project's own checks on release 1.2's database; then the counter-write ECO, `signoff run signoff/dirc_pid_eco.toml` and the own checks on its database. `SIGNOFF_VARIANT=base` signs off the flow's routed database instead of release 1.2's, and `SIGNOFF_FLAGS=--record` or `--release` (each in a run of its own, since sign-off refuses both together) passes options to both sign-off runs |
-| `make signoff-eco` | the counter-write ECO's sign-off and own checks alone, on a build that holds release 1.2 |
+| `make signoff-eco` | the counter-write ECO with its timing round, its sign-off and own checks alone, on a build that holds release 1.2 |
 | `python3 model/make_cases.py` | regenerates the bench cases in `tests/cases` |
 
 ## Documents
