@@ -200,9 +200,12 @@ level's own timing from `signoff`.
 
 `make ci` runs the bench checks, and the counter-write ECO's patches with
 that configuration's design and bench checks, beside the flow through
-placement. A clean clone of commit 028b40c ran `.ci/run` (the flow on
-eight threads, the bench checks on four) with an empty HOME, alone on the
-machine, and passed 13 of 13 steps in 20 minutes 28 seconds; commit cccce93
+placement. A clean clone of commit 924015b ran `.ci/run` with an empty
+HOME, alone on the machine, and passed 13 of 13 steps in 21 minutes
+27 seconds; commit 6790dd0 passed the same in 21 minutes 50 seconds beside
+a ten-thread ECO run. A clean clone of commit 028b40c ran `.ci/run` (the
+flow on eight threads, the bench checks on four) with an empty HOME, alone
+on the machine, and passed 13 of 13 steps in 20 minutes 28 seconds; commit cccce93
 passed the same steps through `scripts/ci.sh` in 18 minutes 57 seconds with
 four flow threads and two bench jobs, beside an ECO run. A clean clone of
 commit 2160d12 ran `.ci/run` (the flow on eight threads, the bench
