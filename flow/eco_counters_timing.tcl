@@ -126,28 +126,83 @@ set file [open $::env(RESULTS_DIR)/moved_cells.txt w]
 puts $file [join [lsort -unique [concat $all_moved $moved]] "\n"]
 close $file
 
-# Route the nets whose pins changed
-set changed 0
+# Route the nets whose pins changed. A fresh detailed route of an ECO
+# database reads several hundred spacing faults on Metal1 and Metal2 in
+# kept wiring that its own route had left clean and that sign-off's DRC
+# passes (688 on run 022's c3 with nothing changed); from its fourth pass on
+# it clears them by routing every net in their windows again, so that each
+# round moved about 300 kept nets and a K-bank path of release 1.2's lost
+# 0.84 ns (run 022). So the changed nets are routed in a scratch session
+# with every other wire held (flow/eco_held.tcl), and the held nets that
+# its faults name join them in the next pass. The round's own detailed
+# route runs only where that leaves faults.
+set changed {}
+set kept {}
 foreach net [$block getNets] {
   if {![is_signal $net]} {
     continue
   }
   set name [$net getName]
   if {[info exists before($name)] && $before($name) eq [net_signature $net]} {
+    if {[$net getWire] ne "NULL"} {
+      lappend kept $name
+    }
     continue
   }
-  incr changed
+  lappend changed $name
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: $changed nets changed, their wiring removed"
+puts "eco: [llength $changed] nets changed, their wiring removed"
 global_route -end_incremental -congestion_iterations 10 -allow_congestion -verbose
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -droute_end_iter 64 -verbose 1
-source [file join [file dirname [info script]] antenna_rounds.tcl]
-antenna_rounds 3 $::env(REPORTS_DIR)/eco_antennas.log
+source [file join [file dirname [info script]] eco_held.tcl]
+file mkdir $::env(OBJECTS_DIR)
+held_write_wires $kept $::env(OBJECTS_DIR)/eco_kept_before.txt
+
+# Route nets in the scratch session, and in this one what it leaves
+proc route_changed { names dir } {
+  set left [held_route $names $dir 3]
+  if {$left > 0} {
+    puts "eco: the held route left $left violations, which the detailed route mends"
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+      -droute_end_iter 64 -verbose 1
+  }
+}
+route_changed $changed $::env(OBJECTS_DIR)/eco_held
+
+# Antenna rounds as flow/antenna_rounds.tcl, with the nets that a diode
+# joins routed in the same way
+set round 0
+while {$round < 3 && [check_antennas]} {
+  incr round
+  array unset signatures
+  foreach net [$block getNets] {
+    if {[is_signal $net]} {
+      set signatures([$net getName]) [net_signature $net]
+    }
+  }
+  repair_antennas
+  set joined {}
+  foreach net [$block getNets] {
+    if {[is_signal $net] && (![info exists signatures([$net getName])]
+        || $signatures([$net getName]) ne [net_signature $net])} {
+      lappend joined [$net getName]
+    }
+  }
+  puts "eco: antenna round $round, diodes on [llength $joined] nets"
+  if {[llength $joined] == 0} {
+    break
+  }
+  route_changed $joined $::env(OBJECTS_DIR)/eco_held_antenna_$round
+}
+puts "eco: $round rounds of antenna repair"
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+held_write_wires $kept $::env(OBJECTS_DIR)/eco_kept_after.txt
+puts "eco: [held_changed_wires $::env(OBJECTS_DIR)/eco_kept_before.txt \
+  $::env(OBJECTS_DIR)/eco_kept_after.txt] of [llength $kept] kept nets rerouted by the round's route"
 
 filler_placement $::env(FILL_CELLS)
 global_connect

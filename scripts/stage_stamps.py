@@ -52,6 +52,7 @@ STAGES = [
     ("eco_counters", "*", [], ["flow/eco_counters.tcl", "flow/eco_common.tcl", "scripts/eco_cone.py",
                                "flow/antenna_rounds.tcl", "flow/global_route.tcl"], "eco_counters"),
     ("eco_counters_timing", "*", [], ["flow/eco_counters_timing.tcl", "flow/eco_common.tcl",
+                                      "flow/eco_held.tcl", "flow/eco_held_scratch.tcl",
                                       "flow/antenna_rounds.tcl", "flow/global_route.tcl",
                                       "signoff/dirc_pid_eco.toml", "signoff/dirc_pid.common.toml"],
      "eco_counters_round1 eco_counters_timing"),
