@@ -135,33 +135,22 @@ eco_counters: eco_rtl
 		test -f $(ECO_COUNTERS_RESULTS)/6_1_fill.odb && \
 		$(ORFS) FLOW_VARIANT=eco_counters SKIP_REPORT_METRICS=1 do-6_report do-gds; }
 
-# Timing rounds of the counter-write ECO (flow/eco_counters_timing.tcl), two
-# in a row, each on sign-off's extraction of the database before it: drivers
-# sized, the resized cells legalized, the nets whose pins changed routed
-# again; then the flow's final report and GDS. The router moves kept nets
-# beside the rerouted ones, so the first round's route cost a K-bank path
-# 0.84 ns, which the second round repairs (run 022). The second round's
-# database is the one that release 1.3 signs off.
+# Timing round of the counter-write ECO (flow/eco_counters_timing.tcl) on
+# sign-off's extraction of the ECO's database: drivers sized, the resized
+# cells legalized, the nets whose pins changed routed in a scratch session
+# with every other wire held (flow/eco_held.tcl); then the flow's final
+# report and GDS. Its database is the one that release 1.3 signs off. One
+# round: with kept wiring held, run 023's round read +0.169 ns on sign-off's
+# extraction, and a second round stopped in the repair (RSZ-0074).
 ECO_COUNTERS_SPEF = $(ROOT)/build/signoff/eco-counters-source
-ECO_ROUND1_SPEF = $(ROOT)/build/signoff/eco-round1-source
-ECO_ROUND1_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/dirc_pid/eco_counters_round1
 eco_counters_timing: eco_counters
 	$(STAMPS) eco_counters_timing $(STAMP_VARS)
-	test -f $(ECO_ROUND1_RESULTS)/6_final.gds || { \
+	test -f $(ECO_COUNTERS_TIMING_RESULTS)/6_final.gds || { \
 		signoff run signoff/dirc_pid_eco.toml --only parasitics -D variant=eco_counters \
 			--out $(ECO_COUNTERS_SPEF) -j $(NUM_CORES) && \
-		$(ORFS) FLOW_VARIANT=eco_counters_round1 RUN_SCRIPT=$(ROOT)/flow/eco_counters_timing.tcl \
+		$(ORFS) FLOW_VARIANT=eco_counters_timing RUN_SCRIPT=$(ROOT)/flow/eco_counters_timing.tcl \
 			RUN_LOG_NAME_STEM=6_0_eco DIRC_ECO_SOURCE=$(ECO_COUNTERS_RESULTS) \
 			DIRC_ECO_SPEF_DIR=$(ECO_COUNTERS_SPEF)/parasitics \
-			DIRC_ECO_START_DEF=$(ECO_RESULTS)/6_final.def run && \
-		test -f $(ECO_ROUND1_RESULTS)/6_1_fill.odb && \
-		$(ORFS) FLOW_VARIANT=eco_counters_round1 SKIP_REPORT_METRICS=1 do-6_report do-gds; }
-	test -f $(ECO_COUNTERS_TIMING_RESULTS)/6_final.gds || { \
-		signoff run signoff/dirc_pid_eco.toml --only parasitics -D variant=eco_counters_round1 \
-			--out $(ECO_ROUND1_SPEF) -j $(NUM_CORES) && \
-		$(ORFS) FLOW_VARIANT=eco_counters_timing RUN_SCRIPT=$(ROOT)/flow/eco_counters_timing.tcl \
-			RUN_LOG_NAME_STEM=6_0_eco DIRC_ECO_SOURCE=$(ECO_ROUND1_RESULTS) \
-			DIRC_ECO_SPEF_DIR=$(ECO_ROUND1_SPEF)/parasitics \
 			DIRC_ECO_START_DEF=$(ECO_RESULTS)/6_final.def run && \
 		test -f $(ECO_COUNTERS_TIMING_RESULTS)/6_1_fill.odb && \
 		$(ORFS) FLOW_VARIANT=eco_counters_timing SKIP_REPORT_METRICS=1 do-6_report do-gds; }

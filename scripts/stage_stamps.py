@@ -55,7 +55,7 @@ STAGES = [
                                       "flow/eco_held.tcl", "flow/eco_held_scratch.tcl",
                                       "flow/antenna_rounds.tcl", "flow/global_route.tcl",
                                       "signoff/dirc_pid_eco.toml", "signoff/dirc_pid.common.toml"],
-     "eco_counters_round1 eco_counters_timing"),
+     "eco_counters_timing"),
 ]
 
 
