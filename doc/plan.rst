@@ -763,8 +763,24 @@ sign-off where its placement estimates met the period. A timing round
 reads sign-off's extraction of the routed ECO, sizes the drivers on the
 failing paths (no new buffers, which would need sites among the kept
 cells), legalizes the resized cells with every other cell locked, and
-routes the nets whose pins changed, as the ECO does. Its database is the
-one that release 1.3 signs off.
+routes the nets whose pins changed. Its database is the one that release
+1.3 signs off.
+
+A fresh detailed route of an ECO database reads several hundred spacing
+faults in kept wiring that its own route left clean and that sign-off's DRC
+passes: 676 on run 022's second round with nothing changed, 586 of them on
+Metal1, mostly clock nets under their non-default rules against the supply
+rails and clock buffers (run 023). From its fourth pass the router clears
+them by routing every net in their windows again, so each round of run 022
+moved about 300 kept nets, and in one round a K-bank path of release 1.2's
+lost 0.84 ns that way. The timing round therefore routes the changed nets
+in a scratch session read from a DEF, in which every other signal net is
+special, with its wiring as special shapes that the router does not move
+(``flow/eco_held.tcl``, ``signoff help closing``, section "ECOs"); the held
+nets that the remaining faults name join the routed ones in the next pass,
+up to three passes, and the wiring is copied back opcode by opcode. The
+round's own detailed route runs only where faults remain, and an antenna
+round routes the nets that a diode joins in the same way.
 
 Budgets
 ~~~~~~~

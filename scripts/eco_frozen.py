@@ -35,7 +35,9 @@ def main():
     lines += ["]",
               'reason = "cells of the counters\' old next-state logic, dead once the new logic drives the '
               'counter registers, are removed; the access data registers, resized to the next drive, '
-              'which is one site wider, move by that site where their neighbour holds it"',
+              'which is one site wider, move by that site where their neighbour holds it; drivers that '
+              'the timing round sizes up on sign-off\'s extraction move where legalization finds them '
+              'room"',
               ""]
     Path(options.out).write_text("\n".join(lines))
 
