@@ -157,11 +157,15 @@ eco_counters_timing: eco_counters
 
 # Hand-off views of the signed-off database (SIGNOFF_VARIANT) in $(VIEWS):
 # GDS, abstract, netlist, Liberty and SPEF at each corner, the SDC of each
-# mode and the power reports, then the cross-check of the views.
+# mode and the power reports, then the cross-check of the views. The
+# counter-write ECO's database (SIGNOFF_VARIANT=eco_counters_timing) takes
+# its own sign-off configuration, whose bench runs the patched RTL.
 VIEWS_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/dirc_pid/$(SIGNOFF_VARIANT)
+VIEWS_CONFIG = $(if $(filter eco_counters_timing,$(SIGNOFF_VARIANT)),signoff/dirc_pid_eco.toml,signoff/dirc_pid.toml)
 views: $(VARIANT_TARGET)
 	cd $(ROOT) && python3 scripts/views/build_views.py --variant $(SIGNOFF_VARIANT) \
-		--results $(VIEWS_RESULTS) --views $(VIEWS) --work $(VIEWS_WORK) --cores $(NUM_CORES)
+		--results $(VIEWS_RESULTS) --views $(VIEWS) --work $(VIEWS_WORK) --cores $(NUM_CORES) \
+		--config $(VIEWS_CONFIG)
 	cd $(ROOT) && python3 scripts/check_views.py --views $(VIEWS) --results $(VIEWS_RESULTS) \
 		--work $(VIEWS_WORK)/check
 

@@ -79,6 +79,8 @@ def main():
     parser.add_argument("--views", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--cores", type=int, default=4)
+    parser.add_argument("--config", default="signoff/dirc_pid.toml",
+                        help="sign-off configuration whose extraction and power runs the views take")
     parser.add_argument("--db", help="database in place of the results' 6_final.odb")
     parser.add_argument("--steps", default=",".join(STEPS))
     parser.add_argument("--estimate", action="store_true",
@@ -114,7 +116,7 @@ def main():
     else:
         if "spef" in steps:
             out = work / "signoff-parasitics"
-            command = ["signoff", "run", "signoff/dirc_pid.toml", "--only", "parasitics",
+            command = ["signoff", "run", options.config, "--only", "parasitics",
                        "-D", f"variant={options.variant}", "--out", str(out), "-j", str(options.cores)]
             print("views: " + " ".join(command), flush=True)
             if subprocess.run(command, cwd=ROOT).returncode:
@@ -178,7 +180,8 @@ def main():
     # Report power on the three workloads
     if "power" in steps:
         command = [sys.executable, "scripts/power_ratios.py", str(options.cores), f"variant={options.variant}",
-                   "--out", str(work / "power"), "--reports", str(views), "--db", str(database)]
+                   "--out", str(work / "power"), "--reports", str(views), "--db", str(database),
+                   "--config", options.config]
         print("views: " + " ".join(command), flush=True)
         if subprocess.run(command, cwd=ROOT).returncode:
             fail("power_ratios.py failed; see its lines above")

@@ -17,12 +17,20 @@ WORKLOADS = ["workload", "idle", "quarter"]
 TOP = "dirc_pid"
 
 
-def macros(root):
-    """Macro names of the sign-off configuration."""
-    config = tomllib.loads((root / "signoff" / "dirc_pid.toml").read_text())
-    names = [entry["name"] for entry in config.get("macro", [])]
+def macros(root, config="signoff/dirc_pid.toml"):
+    """Macro names of a sign-off configuration and the files that it includes."""
+    names = []
+    pending = [config]
+    while pending:
+        path = root / pending.pop(0)
+        if not path.is_file():
+            sys.exit(f"views: FAIL, no sign-off configuration {path}")
+        table = tomllib.loads(path.read_text())
+        names += [entry["name"] for entry in table.get("macro", [])]
+        included = table.get("include", [])
+        pending += [included] if isinstance(included, str) else included
     if not names:
-        sys.exit("views: FAIL, signoff/dirc_pid.toml names no macro")
+        sys.exit(f"views: FAIL, {config} and its included files name no macro")
     return names
 
 
