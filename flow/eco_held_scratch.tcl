@@ -40,12 +40,18 @@ foreach name [dict keys $route] {
 }
 
 # Hold every other signal net: its wire becomes special shapes, segment by
-# segment and via by via, as the path iterator gives them
+# segment and via by via, as the path iterator gives them, and patch by
+# patch as the wire decoder reads them. The path iterator leaves out the
+# router's patches (the RECT of a DEF wire): held without them, run 023's
+# first round routed new wires into 54 spacing faults and 10 shorts against
+# kept nets' patches that its router could not see.
 set held 0
 set shapes 0
+set patches 0
 set paths [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $route [$net getName]]} {
     continue
@@ -73,12 +79,51 @@ foreach net [$block getNets] {
         incr shapes
       }
     }
+    # A patch is a rectangle relative to the point before it, on the
+    # decoder's present layer
+    $decoder begin $wire
+    set x 0
+    set y 0
+    array unset points
+    while {1} {
+      set op [$decoder next]
+      if {$op == 12} {
+        break
+      }
+      switch -- $op {
+        1 - 2 - 3 {
+          lassign $points([$decoder getJunctionValue]) x y
+        }
+        4 {
+          lassign [$decoder getPoint] x y
+          set points([$decoder getJunctionId]) [list $x $y]
+        }
+        5 {
+          lassign [$decoder getPoint_ext] x y
+          set points([$decoder getJunctionId]) [list $x $y]
+        }
+        6 - 7 {
+          set points([$decoder getJunctionId]) [list $x $y]
+        }
+        8 {
+          set at [$decoder getJunctionId]
+          set x1 [expr {$x + [$wire getData $at]}]
+          set y1 [expr {$y + [$wire getData [expr {$at + 1}]]}]
+          set x2 [expr {$x + [$wire getData [expr {$at + 2}]]}]
+          set y2 [expr {$y + [$wire getData [expr {$at + 3}]]}]
+          odb::dbSBox_create $swire [$decoder getLayer] [expr {min($x1, $x2)}] \
+            [expr {min($y1, $y2)}] [expr {max($x1, $x2)}] [expr {max($y1, $y2)}] NONE
+          incr patches
+        }
+      }
+    }
     odb::dbWire_destroy $wire
   }
   $net setSpecial
   incr held
 }
-puts "held_route: $held nets held as $shapes special shapes, [dict size $route] nets to route"
+puts "held_route: $held nets held as $shapes special shapes and $patches patches,\
+  [dict size $route] nets to route"
 
 # The round's global routes of the nets to route
 set file [open $dir/held.guide]
