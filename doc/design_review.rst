@@ -182,9 +182,10 @@ id   failing case                                                    severity  f
 ===  ==============================================================  ========  ==================================================  ============================
 E1   one subtractor behind a select of the addressed counter, ahead  serious   each counter subtracts on its own, with the count,  run 021: +0.198 ns on
      of each incrementer: 28 levels from ``access_address[1]``,                the events and the negated written value in one     placement estimates;
-     -0.688 ns with no wire; the access registers lie 620 um south             carry-save stage ahead of a parallel-prefix adder   run 022: -2.21 ns routed,
-     of the counters, whose clock arrives 0.475 ns earlier                     whose terms synthesis keeps                         then the timing round at
-                                                                                                                                   sign-off (see run 022)
+     -0.688 ns with no wire; the access registers lie 620 um south             carry-save stage ahead of a parallel-prefix adder   run 022: -2.21 ns routed;
+     of the counters, whose clock arrives 0.475 ns earlier                     whose terms synthesis keeps                         run 023: +0.167 ns at
+                                                                                                                                   sign-off after one timing
+                                                                                                                                   round
 E2   1,045 new cells need 5,818 sites in gaps of four or more; the   serious   the decap cells within 60 um of the counters are    run 022: every new cell
      fill near the counters is in gaps of one to three sites, and              lifted, the new cells placed and legalized, and     legal, the 7,766 decap
      the decap there is the whole 2.7 nF budget                                the decap cells put back under their own names      cells back; sign-off's

@@ -40,6 +40,10 @@ run  stage reached                  commit   WNS (ns)              TNS (ns)    h
 022  counter-write ECO on run       6790dd0  +0.088 (c)            0.000 (c)   +0.028 (c)    0         0           1,594,282
      020's database, routed, two
      timing rounds, sign-off run
+023  counter-write ECO from a       905b192  +0.167 (c)            0.000 (c)   +0.028 (c)    0         0           1,594,130
+     clean clone, one timing round
+     with kept wiring held, signed
+     off as release 1.3 (g)
 ===  =============================  =======  ====================  ==========  ============  ========  ==========  ===============
 
 (a) before the clock tree, at the SRAM inputs. (b) trial global route. The DRC
@@ -53,7 +57,8 @@ committed; da07b51 holds it with the fixes that run 006 called for
 (``runs/006-eco.rst``). (e) sign-off's reading of the
 routed wires: the ECO's database had lost the router's minimum-area
 patches (``runs/008-eco.rst``). (f) the ECO's own timing on sign-off's
-extraction, after its repairs and before its route.
+extraction, after its repairs and before its route. (g) a clean clone whose build
+folder held run 020's release 1.2 stages, which the content stamps kept.
 
 
 ``runs/signoff.csv`` holds the main figures of the last recorded whole sign-off run;
@@ -72,6 +77,14 @@ logic and placement forms, the route attempts and what is open.
 ``runs/022-eco.rst`` records its placement by a global placement of the new
 cells, the route of the changed nets alone, the timing rounds and their
 sign-off runs.
+``runs/023-eco.rst`` records its build in a clean clone, the probes that
+traced the rounds' rerouted nets to faults that a fresh detailed route reads
+in kept clock wiring, the timing round that routes the changed nets with
+every other wire held, the sign-off runs with ``--record`` and the views.
+In run 023, ``make signoff`` (release 1.2 again, with ``--record``) and
+``make signoff-eco`` (the ECO, with ``--record``) wrote
+``runs/signoff.csv``: release 1.2's row with the same figures, and the
+ECO's row (``dirc_pid_eco``).
 
 ``runs/011-views.rst`` records the hand-off views and the three power results
 built from run 010's database; ``runs/015-clean.rst`` those of run 015's.
