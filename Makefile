@@ -26,7 +26,7 @@ SLOTS ?= 8
 STAMPS = python3 $(ROOT)/scripts/stage_stamps.py $(WORK_HOME)
 STAMP_VARS = SLOTS=$(SLOTS)
 
-.PHONY: signoff-eco synth floorplan place cts route final eco_clock eco eco_source eco_rtl eco_counters eco_counters_timing views signoff ci clean
+.PHONY: synth floorplan place cts route final eco_clock eco views signoff ci clean
 
 synth:
 	$(STAMPS) synth $(STAMP_VARS)
@@ -90,78 +90,11 @@ eco: eco_clock
 		test -f $(ECO_RESULTS)/6_1_fill.odb && \
 		$(ORFS) FLOW_VARIANT=eco SKIP_REPORT_METRICS=1 do-6_report do-gds; }
 
-# Counter-write ECO of release 1.3 on release 1.2's database (make eco).
-# The patches in eco/ apply to a copy of the sources, and the patched case
-# generator writes the copy's cases; a patch that no longer applies stops the
-# build. Files of the copy whose content is unchanged keep
-# their dates, so that the flow's date rules rebuild only what changed.
-ECO_SOURCE := $(ROOT)/build/eco/src
-ECO_PATCHES := $(sort $(wildcard $(ROOT)/eco/*.patch))
-ECO_RTL_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/dirc_pid/eco_rtl
-ECO_COUNTERS_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/dirc_pid/eco_counters
-ECO_COUNTERS_TIMING_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/dirc_pid/eco_counters_timing
-eco_source:
-	rm -rf $(ROOT)/build/eco/next && mkdir -p $(ROOT)/build/eco/next
-	cd $(ROOT) && cp -r rtl tb model tests design.json $(ROOT)/build/eco/next/
-	for patch in $(ECO_PATCHES); do \
-		echo "eco: applying $$(basename $$patch)"; \
-		patch -d $(ROOT)/build/eco/next -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch \
-			--reject-file=- < $$patch || exit 1; \
-	done
-	cd $(ROOT)/build/eco/next && python3 model/make_cases.py
-	mkdir -p $(ECO_SOURCE)
-	rsync -r --checksum --delete $(ROOT)/build/eco/next/ $(ECO_SOURCE)/
-
-# synthesis of the patched RTL with the flow's own settings
-eco_rtl: eco eco_source
-	$(STAMPS) eco_rtl $(STAMP_VARS)
-	$(ORFS) FLOW_VARIANT=eco_rtl VERILOG_FILES="$(sort $(wildcard $(ECO_SOURCE)/rtl/*.sv))" synth
-
-# The ECO itself (flow/eco_counters.tcl) on release 1.2's database, which
-# routes the changed nets and keeps the other nets' wiring where the router
-# leaves it, then the flow's final report and GDS.
-ECO_COUNTERS_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(foreach m,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
-eco_counters: eco_rtl
-	$(STAMPS) eco_counters $(STAMP_VARS)
-	test -f $(ECO_COUNTERS_RESULTS)/6_final.gds || { \
-		mkdir -p $(ECO_COUNTERS_RESULTS) && \
-		yosys -q -p "$(foreach lib,$(ECO_COUNTERS_LIBS),read_liberty -lib $(lib);) \
-			read_verilog $(ECO_RTL_RESULTS)/1_2_yosys.v; write_json $(ECO_COUNTERS_RESULTS)/patched.json" && \
-		python3 scripts/eco_cone.py --netlist $(ECO_COUNTERS_RESULTS)/patched.json \
-			--registers 'u_config.g_counter[[]*[]].value[[]*[]]' --out $(ECO_COUNTERS_RESULTS)/cone.tcl && \
-		$(ORFS) FLOW_VARIANT=eco_counters RUN_SCRIPT=$(ROOT)/flow/eco_counters.tcl RUN_LOG_NAME_STEM=6_0_eco \
-			DIRC_ECO_SOURCE=$(ECO_RESULTS) DIRC_ECO_CONE=$(ECO_COUNTERS_RESULTS)/cone.tcl run && \
-		test -f $(ECO_COUNTERS_RESULTS)/6_1_fill.odb && \
-		$(ORFS) FLOW_VARIANT=eco_counters SKIP_REPORT_METRICS=1 do-6_report do-gds; }
-
-# Timing round of the counter-write ECO (flow/eco_counters_timing.tcl) on
-# sign-off's extraction of the ECO's database: drivers sized, the resized
-# cells legalized, the nets whose pins changed routed in a scratch session
-# with every other wire held (flow/eco_held.tcl); then the flow's final
-# report and GDS. Its database is the one that release 1.3 signs off. One
-# round: with kept wiring held, run 023's round read +0.169 ns on sign-off's
-# extraction, and a second round stopped in the repair (RSZ-0074).
-ECO_COUNTERS_SPEF = $(ROOT)/build/signoff/eco-counters-source
-eco_counters_timing: eco_counters
-	$(STAMPS) eco_counters_timing $(STAMP_VARS)
-	test -f $(ECO_COUNTERS_TIMING_RESULTS)/6_final.gds || { \
-		signoff run signoff/dirc_pid_eco.toml --only parasitics -D variant=eco_counters \
-			--out $(ECO_COUNTERS_SPEF) -j $(NUM_CORES) && \
-		$(ORFS) FLOW_VARIANT=eco_counters_timing RUN_SCRIPT=$(ROOT)/flow/eco_counters_timing.tcl \
-			RUN_LOG_NAME_STEM=6_0_eco DIRC_ECO_SOURCE=$(ECO_COUNTERS_RESULTS) \
-			DIRC_ECO_SPEF_DIR=$(ECO_COUNTERS_SPEF)/parasitics \
-			DIRC_ECO_START_DEF=$(ECO_RESULTS)/6_final.def run && \
-		test -f $(ECO_COUNTERS_TIMING_RESULTS)/6_1_fill.odb && \
-		$(ORFS) FLOW_VARIANT=eco_counters_timing SKIP_REPORT_METRICS=1 do-6_report do-gds; }
-
 # Hand-off views of the signed-off database (SIGNOFF_VARIANT) in $(VIEWS):
 # GDS, abstract, netlist, Liberty and SPEF at each corner, the SDC of each
-# mode and the power reports, then the cross-check of the views. The
-# counter-write ECO's database (SIGNOFF_VARIANT=eco_counters_timing) takes
-# its own sign-off configuration, whose bench runs the patched RTL.
+# mode and the power reports, then the cross-check of the views.
 VIEWS_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/dirc_pid/$(SIGNOFF_VARIANT)
-VIEWS_CONFIG = $(if $(filter eco_counters_timing,$(SIGNOFF_VARIANT)),signoff/dirc_pid_eco.toml,signoff/dirc_pid.toml)
+VIEWS_CONFIG = signoff/dirc_pid.toml
 views: $(VARIANT_TARGET)
 	cd $(ROOT) && python3 scripts/views/build_views.py --variant $(SIGNOFF_VARIANT) \
 		--results $(VIEWS_RESULTS) --views $(VIEWS) --work $(VIEWS_WORK) --cores $(NUM_CORES) \
@@ -184,15 +117,6 @@ SIGNOFF_FLAGS ?=
 signoff: $(VARIANT_TARGET)
 	signoff run signoff/dirc_pid.toml -D variant=$(SIGNOFF_VARIANT) -j $(NUM_CORES) $(SIGNOFF_FLAGS); verdict=$$?; \
 	VARIANT=$(SIGNOFF_VARIANT) NUM_CORES=$(NUM_CORES) scripts/own_checks.sh; own=$$?; \
-	$(MAKE) --no-print-directory eco_counters_timing NUM_CORES=$(NUM_CORES); eco=$$?; \
-	signoff run signoff/dirc_pid_eco.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS); eco_verdict=$$?; \
-	VARIANT=eco_counters_timing CONFIG=signoff/dirc_pid_eco.toml NUM_CORES=$(NUM_CORES) scripts/own_checks.sh; eco_own=$$?; \
-	exit $$((verdict | own | eco | eco_verdict | eco_own))
-
-# sign-off of the counter-write ECO alone, with the project's own checks
-signoff-eco: eco_counters_timing
-	signoff run signoff/dirc_pid_eco.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS); verdict=$$?; \
-	VARIANT=eco_counters_timing CONFIG=signoff/dirc_pid_eco.toml NUM_CORES=$(NUM_CORES) scripts/own_checks.sh; own=$$?; \
 	exit $$((verdict | own))
 
 # the test command of the continuous integration

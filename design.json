@@ -14,6 +14,7 @@
     "rtl/dirc_router.sv",
     "rtl/dirc_readout.sv",
     "rtl/dirc_reg_port.sv",
+    "rtl/dirc_fast_add.sv",
     "rtl/dirc_config.sv",
     "rtl/dirc_pid.sv"
   ],
@@ -63,7 +64,9 @@
       "+test=regs",
       "+test=resets",
       "+test=random",
-      "+test=overload"
+      "+test=overload",
+      "+test=counters",
+      "+test=drop_loop"
     ]
   },
   "spec": "doc/plan.rst",

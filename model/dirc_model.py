@@ -32,6 +32,8 @@ PORT_STATUS = 0xFFFF
 TIME_WINDOW_RESET = 0x7FFF8000
 BIN_WINDOW_RESET = 0x3F00
 COUNTER_MAX = 0xFFFF
+COUNTERS = {OPEN_REFUSED: "open_refused", HIT_REFUSED: "hit_refused",
+            CLOSE_REFUSED: "close_refused"}
 BIN_MAX = 0xFFFF
 WINDOW_MAX = 4095
 HITS_MAX = 127
@@ -219,6 +221,7 @@ class Engine:
         self.hit_refused = 0
         self.close_refused = 0
         self.dropped = [0] * HYPOTHESES
+        self.events = dict.fromkeys(list(COUNTERS) + [DROPPED + h for h in range(HYPOTHESES)], 0)
         self.state = ["free"] * SLOT_NUMBERS
         self.context = [None] * SLOT_NUMBERS
         self.hits = [0] * SLOT_NUMBERS
@@ -284,9 +287,34 @@ class Engine:
         return word
 
     def count(self, name):
+        for addr, counter in COUNTERS.items():
+            if counter == name:
+                self.events[addr] += 1
         value = getattr(self, name)
         if value is not None:
             setattr(self, name, min(COUNTER_MAX, value + 1))
+
+    # Counter registers by address, None where the model does not know the count
+    def counter(self, addr):
+        if addr in COUNTERS:
+            return getattr(self, COUNTERS[addr])
+        return self.dropped[addr - DROPPED]
+
+    def set_counter(self, addr, value):
+        if addr in COUNTERS:
+            setattr(self, COUNTERS[addr], value)
+        else:
+            self.dropped[addr - DROPPED] = value
+
+    def subtract(self, addr, data):
+        """Release 1.3 counter write: subtract data[15:0], floored at zero."""
+        amount = data & 0xFFFF
+        value = self.counter(addr)
+        if value is None:
+            # only a full subtraction empties a count that the model does not know
+            self.set_counter(addr, 0 if amount == COUNTER_MAX else None)
+        else:
+            self.set_counter(addr, max(0, value - amount))
 
     def step(self, hit=None, track=None, command=None):
         """Advance one core cycle. Returns the PID words of the cycle as (word, slot, forced)."""
@@ -307,6 +335,7 @@ class Engine:
             if retired is not None:
                 self.retire(h, retired)
             for slot in dropped:
+                self.events[DROPPED + h] += 1
                 if self.dropped[h] is not None:
                     self.dropped[h] = min(COUNTER_MAX, self.dropped[h] + 1)
                 self.flags[slot]["dropped"] = 1
@@ -388,14 +417,8 @@ class Engine:
             if self.refused is None:
                 return None
             return int(idle) | int(self.refused) << 1 | int(self.command is not None) << 2
-        if addr == OPEN_REFUSED:
-            return self.open_refused
-        if addr == HIT_REFUSED:
-            return self.hit_refused
-        if addr == CLOSE_REFUSED:
-            return self.close_refused
-        if DROPPED <= addr < DROPPED + HYPOTHESES:
-            return self.dropped[addr - DROPPED]
+        if addr in COUNTERS or DROPPED <= addr < DROPPED + HYPOTHESES:
+            return self.counter(addr)
         if TIME_WINDOW <= addr < TIME_WINDOW + HYPOTHESES:
             return self.time_window[addr - TIME_WINDOW]
         if BIN_WINDOW <= addr < BIN_WINDOW + HYPOTHESES:
@@ -439,14 +462,8 @@ class Engine:
             return True
         if addr == COMMAND:
             raise ModelError("commands are issued inside a segment")
-        if addr == OPEN_REFUSED:
-            self.open_refused = 0
-        elif addr == HIT_REFUSED:
-            self.hit_refused = 0
-        elif addr == CLOSE_REFUSED:
-            self.close_refused = 0
-        elif DROPPED <= addr < DROPPED + HYPOTHESES:
-            self.dropped[addr - DROPPED] = 0
+        if addr in COUNTERS or DROPPED <= addr < DROPPED + HYPOTHESES:
+            self.subtract(addr, data)
         elif addr == TABLE_STAGE:
             self.stage = data & 0xFFFFFFFF
         elif (TIME_WINDOW <= addr < TIME_WINDOW + HYPOTHESES

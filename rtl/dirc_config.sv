@@ -87,6 +87,7 @@ module dirc_config #(
   logic                        scale_clk;
   logic [COUNTERS-1:0][15:0]   count;
   logic [COUNTERS-1:0][2:0]    increment;
+  logic [15:0]                 written;
 
   // synchronize request and cfg reset
 
@@ -354,17 +355,69 @@ module dirc_config #(
   assign increment[2] = {2'b0, close_refused};
   assign increment[6:3] = drop_count;
 
-  // A write clears the counter and drops the event of the same cycle.
+  // A write subtracts its value [15:0] from the counter, floored at zero, and
+  // the events of the same cycle still count:
+  // max(value - written, 0) + events is the events alone when the value is
+  // below the written one, and value + events - written otherwise.
+  assign written = access_data[15:0];
+
   for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
     logic        counter_clk;
     logic        clear;
     logic [16:0] sum;
+    logic [17:0] addend;
+    logic [17:0] events;
+    logic [17:0] negated;
+    logic [17:0] partial;
+    logic [17:0] carries;
+    logic [17:0] difference;
+    logic [16:0] remainder;
+    logic        below;
     logic [15:0] value;
 
     assign count[c] = value;
 
     assign clear = write && counter_select[c];
-    assign sum = {1'b0, value} + {14'b0, increment[c]};
+
+    // count the events of a cycle without a write
+    dirc_fast_add #(
+      .WIDTH (17)
+    ) u_sum (
+      .a        ({1'b0, value}),
+      .b        ({14'b0, increment[c]}),
+      .carry_in (1'b0),
+      .sum      (sum)
+    );
+
+    // The written value comes late, from registers at the far edge of the
+    // core. The count, the events and the negated written value therefore
+    // meet in one carry-save stage ahead of a single prefix adder, which
+    // gives value + events - written.
+    assign addend = {2'b0, value};
+    assign events = {15'b0, increment[c]};
+    assign negated = {2'b11, ~written};
+    assign partial = addend ^ events ^ negated;
+    assign carries = {(addend[16:0] & events[16:0]) | (addend[16:0] & negated[16:0]) | (events[16:0] & negated[16:0]), 1'b0};
+
+    dirc_fast_add #(
+      .WIDTH (18)
+    ) u_difference (
+      .a        (partial),
+      .b        (carries),
+      .carry_in (1'b1),
+      .sum      (difference)
+    );
+
+    // compare the value with the written one
+    dirc_fast_add #(
+      .WIDTH (17)
+    ) u_compare (
+      .a        ({1'b0, value}),
+      .b        ({1'b1, ~written}),
+      .carry_in (1'b1),
+      .sum      (remainder)
+    );
+    assign below = remainder[16];
 
     dirc_clock_gate u_counter_gate (
       .clk         (clk),
@@ -374,8 +427,12 @@ module dirc_config #(
     );
 
     always_ff @(posedge counter_clk) begin
-      if (!sync_rst_n || clear) begin
+      if (!sync_rst_n) begin
         value <= '0;
+      end else if (clear && below) begin
+        value <= {13'b0, increment[c]};
+      end else if (clear) begin
+        value <= difference[16] ? 16'hFFFF : difference[15:0];
       end else begin
         value <= sum[16] ? 16'hFFFF : sum[15:0];
       end

@@ -5,6 +5,7 @@ module dirc_input #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   edge_rst_n,
   input  logic                   scan_en,
 
   input  logic                   hit_valid,
@@ -67,8 +68,12 @@ module dirc_input #(
     .gated_clk   (trk_input_clk)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The valid bits, the slot states and the held command feed the table
+  // reads and the idle level that decides a table write. They reset
+  // synchronously from edge_rst_n, so that a reset changes them only at
+  // clock edges, and they leave reset with the rest of this module.
+  always_ff @(posedge clk) begin
+    if (!edge_rst_n) begin
       hit_valid_q <= 1'b0;
       trk_valid_q <= 1'b0;
     end else begin
@@ -146,8 +151,8 @@ module dirc_input #(
   assign hit_accept = hit_valid_q && hit_slot_open;
 
   // update slot states
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!edge_rst_n) begin
       slot_open <= '0;
       slot_closing <= '0;
     end else begin
@@ -165,8 +170,8 @@ module dirc_input #(
   end
 
   // hold the close-slot command
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!edge_rst_n) begin
       held_valid <= 1'b0;
       held_slot <= '0;
     end else if (command_fire) begin

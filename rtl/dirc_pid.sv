@@ -30,6 +30,7 @@ module dirc_pid #(
 
   // core reset
   logic rst_n;
+  logic edge_rst_n;
   logic sync_rst_n;
 
   dirc_reset_sync u_reset_sync (
@@ -37,6 +38,7 @@ module dirc_pid #(
     .rst_pin_n  (core_rst_n),
     .test_mode  (test_mode),
     .rst_n      (rst_n),
+    .edge_rst_n (edge_rst_n),
     .sync_rst_n (sync_rst_n)
   );
 
@@ -163,6 +165,7 @@ module dirc_pid #(
   ) u_input (
     .clk            (core_clk),
     .rst_n          (rst_n),
+    .edge_rst_n     (edge_rst_n),
     .scan_en        (scan_en),
     .hit_valid      (hit_valid),
     .hit_data       (hit_data[28:0]),

@@ -24,10 +24,12 @@ module dirc_reg_port (
   localparam logic [15:0] PORT_STATUS_ADDRESS = 16'hFFFF;
 
   logic        cfg_rst_n;
+  logic        edge_rst_n;
   logic        core_ready;
   logic        done_sync;
   logic        request_pin;
   logic        taken;
+  logic        ack_held;
   logic        done_seen;
   logic        aborting;
   logic        aborted;
@@ -52,6 +54,7 @@ module dirc_reg_port (
     .rst_pin_n  (cfg_rst_pin_n),
     .test_mode  (test_mode),
     .rst_n      (cfg_rst_n),
+    .edge_rst_n (edge_rst_n),
     .sync_rst_n ()
   );
 
@@ -78,9 +81,14 @@ module dirc_reg_port (
     request_pin <= reg_req;
   end
 
-  // take a request
-  assign port_idle = !taken && !port_req && !aborting && !reg_ack;
-  assign take = port_idle && request_pin && core_ready && !done_sync;
+  // Take a request. The holding registers' gate opens only on take, so take
+  // must not change between clock edges, and must stay low while the port
+  // is in reset. Its state terms therefore come from registers that reset
+  // synchronously, and cfg_rst_n itself holds it low from the moment the
+  // reset falls: that is the only term that the reset changes at once, and
+  // it can only close the gate.
+  assign port_idle = !taken && !port_req && !aborting && !ack_held;
+  assign take = port_idle && request_pin && core_ready && !done_sync && cfg_rst_n;
 
   // load holding registers from the pins
   dirc_clock_gate u_hold_gate (
@@ -110,20 +118,30 @@ module dirc_reg_port (
   assign ack_rise = confirm || local_done || abort_done;
   assign ack_fall = reg_ack && !request_pin && (!done_sync || !core_ready);
 
-  // step the transfer
-  always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
-    if (!cfg_rst_n) begin
+  // Step the transfer. The registers that decide take reset synchronously
+  // from edge_rst_n, at the first edge after cfg_rst_n falls, and leave
+  // reset with cfg_rst_n. ack_held follows reg_ack, which must fall at once.
+  always_ff @(posedge cfg_clk) begin
+    if (!edge_rst_n) begin
       taken <= 1'b0;
       port_req <= 1'b0;
-      done_seen <= 1'b0;
       aborting <= 1'b0;
-      reg_ack <= 1'b0;
-      aborted <= 1'b0;
+      ack_held <= 1'b0;
     end else begin
       taken <= take;
       port_req <= core_ready && ((taken && !local_access) || (port_req && !confirm));
-      done_seen <= port_req && core_ready && done_sync;
       aborting <= abort_start || (aborting && !abort_done);
+      ack_held <= ack_rise || (reg_ack && !ack_fall);
+    end
+  end
+
+  always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      done_seen <= 1'b0;
+      reg_ack <= 1'b0;
+      aborted <= 1'b0;
+    end else begin
+      done_seen <= port_req && core_ready && done_sync;
       reg_ack <= ack_rise || (reg_ack && !ack_fall);
       aborted <= abort_done || (aborted && !status_read);
     end

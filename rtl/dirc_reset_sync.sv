@@ -5,6 +5,7 @@ module dirc_reset_sync (
   input  logic rst_pin_n,
   input  logic test_mode,
   output logic rst_n,
+  output logic edge_rst_n,
   output logic sync_rst_n
 );
 
@@ -29,6 +30,12 @@ module dirc_reset_sync (
   always_ff @(posedge clk) begin
     timed_stage <= {timed_stage[0], second_stage};
   end
+
+  // A copy that changes only at clock edges, for registers that reset
+  // synchronously but must leave reset with rst_n. It asserts at the first
+  // edge after rst_pin_n falls, since timed_stage[0] still holds the 1 of
+  // second_stage until then, and it releases with second_stage.
+  assign edge_rst_n = test_mode ? rst_pin_n : (second_stage || timed_stage[0]);
 
   // bypass in test mode
   assign rst_n = test_mode ? rst_pin_n : second_stage;

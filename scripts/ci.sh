@@ -40,17 +40,6 @@ bench_log=build/ci/bench_signoff.log
 signoff run signoff/dirc_pid.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci -j "$bench_jobs" >"$bench_log" 2>&1 &
 bench_pid=$!
-# The counter-write ECO's design and bench checks run on the patched copy of
-# the sources, beside the others.
-eco_log=build/ci/bench_eco.log
-if make --no-print-directory eco_source >build/ci/eco_source.log 2>&1; then
-  signoff run signoff/dirc_pid_eco.toml --only design,bench \
-    --out build/signoff/ci-eco -j 2 >"$eco_log" 2>&1 &
-  eco_pid=$!
-else
-  cat build/ci/eco_source.log >"$eco_log"
-  eco_pid=""
-fi
 step "flow through placement with its stage checks" make place NUM_CORES="$cores"
 
 # Report the background bench checks once they end, with their output.
@@ -62,18 +51,6 @@ bench_checks() {
 }
 step "signoff lock, design, bench, coverage and mutants" bench_checks
 
-# Report the ECO's checks, which fail when a patch no longer applies
-eco_checks() {
-  local status=0
-  if [ -z "$eco_pid" ]; then
-    status=1
-  else
-    wait "$eco_pid" || status=$?
-  fi
-  cat "$eco_log"
-  return "$status"
-}
-step "counter-write ECO: patches, design and bench" eco_checks
 step "signoff early on the placed database" \
   signoff run signoff/dirc_pid.toml --early "$results/3_place.odb" --out build/signoff/ci-early -j "$cores"
 step "damaged copy of the placed database" \
