@@ -195,7 +195,9 @@ clock         pin           functional period    scan shift period  domain
 ============  ============  ===================  =================  ==============================================================
 
 The two clocks are asynchronous to each other, so you can drive ``cfg_clk``
-from any source. Each clock has one tree inside the block, with clock gates
+from any source. Outside a reset, you can stop ``cfg_clk`` between register
+transfers, and ``core_clk`` while the engine is idle and no transfer is in
+progress. Each clock has one tree inside the block, with clock gates
 (``sg13g2_slgcp_1``) whose test enable is ``scan_en``. The block's timing views
 carry each tree's insertion delay. Balance your tree so that it reaches the
 block's clock pin earlier than your registers by that delay at each corner,
@@ -287,26 +289,34 @@ Resets
 
 ``core_rst_n`` and ``cfg_rst_n`` are active low. Each is asserted
 asynchronously and released through a two-stage synchronizer in its clock
-domain. Hold each low for at least 400 ns, which is 48 ``core_clk`` and 12
-``cfg_clk`` cycles and covers the synchronizers of both domains and the
-register-port handshake (specification, section Resets). Keep both clocks
-running while a reset is low, because part of the core resets synchronously
-and each domain learns of the other's reset through a synchronizer.
+domain. Hold each low for at least 400 ns, and for at least 12 ``cfg_clk``
+cycles when ``cfg_clk`` runs slower than 30 MHz (specification, section
+Resets). Keep both clocks running while a reset is low, because part of the
+core resets synchronously and each domain learns of the other's reset through
+a synchronizer.
 
 ==============  ============  ======================================================================================
 reset           domain        released
 ==============  ============  ======================================================================================
-``core_rst_n``  ``core_clk``  after the second ``core_clk`` edge, and the synchronously reset part two edges later
+``core_rst_n``  ``core_clk``  after the second ``core_clk`` edge, and the retimed part two edges later
 ``cfg_rst_n``   ``cfg_clk``   after the second ``cfg_clk`` edge
 ==============  ============  ======================================================================================
 
-Both resets take effect at once when they fall, except for the synchronously
-reset part of the core, which is reset within four ``core_clk`` edges after
-``core_rst_n`` falls. That part takes a retimed copy of the synchronized core
-reset. It holds every register that drives a table SRAM pin, the configuration
-write path, and the configuration port's request synchronizers and request edge
-detector. The start of an access therefore changes only at ``core_clk`` edges,
-and a reset edge cannot cut into the start of a table write.
+Both resets take effect at once when they fall, except for the parts of each
+domain that reset synchronously. The retimed part of the core takes a retimed
+copy of the synchronized core reset, so it is reset within four ``core_clk``
+edges after ``core_rst_n`` falls and released two edges after the rest. It holds
+every register that drives a table SRAM pin, the configuration write path, and
+the configuration port's request synchronizers and request edge detector. A
+second part holds the input valid bits, the slot states and the held command,
+which decide the table reads and writes. It is reset at the first
+``core_clk`` edge after ``core_rst_n`` falls and released with the rest. In
+the register port, the registers that decide when the holding registers load
+are reset at the first ``cfg_clk`` edge after ``cfg_rst_n`` falls, and the
+holding registers' clock gate is closed while ``cfg_rst_n`` is low. A reset
+edge therefore changes no input of a table SRAM's pin registers or of the
+holding registers between clock edges, and cannot cut into a table write or a
+load of the holding registers.
 
 ``core_rst_n`` alone
   Every slot becomes free and the queues empty. The histograms read as zero,
@@ -319,7 +329,10 @@ and a reset edge cannot cut into the start of a table write.
   register transfer in progress is not executed. Once the core is out of
   reset, the port acknowledges that request once, with ``reg_rdata`` zero, and
   sets ``aborted`` in ``PORT_STATUS``. A request that arrives during the reset
-  waits, with no acknowledge, until the core is out of reset. An acknowledge
+  waits, with no acknowledge, until the core is out of reset, unless it rises
+  before the first ``cfg_clk`` edge after ``core_rst_n`` falls. The port can
+  then take it as cut by the reset (interface description, section Resets and
+  the register port). An acknowledge
   can still rise up to three ``cfg_clk`` edges after ``core_rst_n`` falls,
   for a transfer that the core finished before its reset.
 

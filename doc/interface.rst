@@ -65,14 +65,14 @@ Resets and the register port
 No acknowledge is given while either domain is in reset, and a request is
 taken only while both are out of reset.
 
-====================================  ================================================================================================================================================================================================================================================================================================================================================
+====================================  =================================================================================================================================================================================================================================================================================================================================================================================================
 case                                  outcome
-====================================  ================================================================================================================================================================================================================================================================================================================================================
-``cfg_rst_n`` low during a transfer   ``reg_ack`` and ``reg_rdata`` go low at once. The transfer is forgotten. The core completes an access it has started, so the target holds its old value or exactly the written one. After the reset, a request is taken from the third ``cfg_clk`` edge after ``cfg_rst_n`` rises, once the core has dropped its side of the forgotten transfer.
-``core_rst_n`` low with no transfer   a request that arrives waits, without an acknowledge, until the core is out of reset, and is then served normally
+====================================  =================================================================================================================================================================================================================================================================================================================================================================================================
+``cfg_rst_n`` low during a transfer   ``reg_ack`` and ``reg_rdata`` go low at once. The transfer is forgotten. The core completes an access it has started, so the target holds its old value or exactly the written one. After the reset, a request is taken from the third ``cfg_clk`` edge after ``cfg_rst_n`` rises, once the core has dropped its side of the forgotten transfer. Keep ``reg_req`` low while ``cfg_rst_n`` is low.
+``core_rst_n`` low with no transfer   A request that arrives waits, without an acknowledge, until the core is out of reset, and is then served normally. A request that rises before the first ``cfg_clk`` edge after ``core_rst_n`` falls can instead be taken as cut by the reset. It is then acknowledged once after the reset, with ``reg_rdata`` zero and ``aborted`` set, and is not executed.
 ``core_rst_n`` low during a transfer  the transfer is not executed after the reset. Once the core is out of reset, the port acknowledges the request once, with ``reg_rdata`` zero, and sets ``aborted`` in ``PORT_STATUS``. The target holds its old value or exactly the written one.
 both low                              as for ``cfg_rst_n``, and the core state is reset as for ``core_rst_n``
-====================================  ================================================================================================================================================================================================================================================================================================================================================
+====================================  =================================================================================================================================================================================================================================================================================================================================================================================================
 
 After a core reset the core ignores a request until it has seen the request
 low, so a request is never executed twice.
@@ -86,29 +86,31 @@ Register map
 ------------
 
 Addresses are word addresses. Reads of an unlisted address return zero, and
-writes to one are ignored. Registers are in the core domain except
-``PORT_STATUS``, which the port serves itself. All write-once fields (WO) read
-as zero.
+writes to one are ignored. Bits outside the listed fields read as zero, and
+writes to them are ignored. A write to ``TABLE_READ``, ``HIST`` or
+``PORT_STATUS`` is ignored and is never refused. Registers are in the core
+domain except ``PORT_STATUS``, which the port serves itself. All write-once
+fields (WO) read as zero.
 
-================  =============  ====  ==========  =================================================================================================
+================  =============  ====  ==========  ============================================================================================================================
 address           name           type  reset       fields
-================  =============  ====  ==========  =================================================================================================
-0x0000            STATUS         RW    0           [0] idle (RO). [1] refused, set by a refused access, cleared by writing 1. [2] command held (RO).
+================  =============  ====  ==========  ============================================================================================================================
+0x0000            STATUS         RW    0x1         [0] idle (RO). [1] refused, set by a refused access, cleared by writing 1. [2] command held (RO).
 0x0001            COMMAND        WO    --          [3:0] slot to close. Accepted while busy.
 0x0004            OPEN_REFUSED   RO    0           [15:0] refused opens, saturating. A write subtracts, see below.
 0x0005            HIT_REFUSED    RO    0           [15:0] refused hits, saturating. A write subtracts, see below.
-0x0006            CLOSE_REFUSED  RO    0           [15:0] refused closes and commands, saturating. A write subtracts, see below.
+0x0006            CLOSE_REFUSED  RO    0           [15:0] refused closes, and commands refused when they take effect, saturating. A write subtracts, see below.
 0x0008 + h        DROPPED        RO    0           [15:0] increments of hypothesis h dropped for a full queue, saturating. A write subtracts, see below.
 0x0010 + h        TIME_WINDOW    RW    0x7FFF8000  [15:0] lo, [31:16] hi, signed, for hypothesis h. Idle only.
 0x0014 + h        BIN_WINDOW     RW    0x3F00      [5:0] first bin, [13:8] last bin of hypothesis h. Idle only.
 0x0018            BIN_SCALE      RW    0           [2:0] shift of the bin index. Idle only.
-0x0020            TABLE_STAGE    RW    0           [31:0] low half of the next table word
+0x0020            TABLE_STAGE    RW    0           [31:0] low half of the next table word. Kept after a TABLE write.
 0x0021            TABLE_READ     RO    0           [31:0] high half of the last table word read
 0x1000 + a*512+p  TABLE          RW    --          word p of table a. Idle only.
 0x4000 + h*512    HIST           RO    --          word s*32+w of hypothesis h (bins 2w and 2w+1 of slot s). Idle only.
 + s*32 + w
-0xFFFF            PORT_STATUS    RO    0           [0] aborted: the last transfer was ended by a core reset. Cleared by reading PORT_STATUS.
-================  =============  ====  ==========  =================================================================================================
+0xFFFF            PORT_STATUS    RO    0           [0] aborted, set when a transfer is ended by a core reset, and held until PORT_STATUS is read or ``cfg_rst_n`` is asserted.
+================  =============  ====  ==========  ============================================================================================================================
 
 Here *h* is the hypothesis (0 e, 1 pi, 2 K, 3 p), *a* the table (0 to 3), *p*
 the pixel (0 to 511), *s* the slot and *w* the word within the slot (0 to 31).
@@ -140,7 +142,7 @@ A read of a ``HIST`` address returns the word with bin 2w in [15:0] and bin
 2w+1 in [31:16]. A word that has not been written since its slot was opened
 reads as zero. Readback is accepted only while the engine is idle, so it never
 meets a bank update. A slot number of ``SLOTS`` or more reads as zero and is
-not refused.
+never refused, even while the engine is busy.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~

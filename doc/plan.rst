@@ -129,16 +129,16 @@ Ambiguity table word
 Each of the four tables holds 512 words of 64 bits, indexed by the hit's
 pixel. Table *a* serves ambiguity *a* of every bar.
 
-=======  =====  ===============================================
+=======  =====  ====================================================
 bits     field  meaning
-=======  =====  ===============================================
+=======  =====  ====================================================
 [11:0]   ph_x   photon direction x, Q1.11
 [23:12]  ph_y   photon direction y, Q1.11
 [35:24]  ph_z   photon direction z, Q1.11
 [51:36]  tprop  propagation time per unit length, unsigned Q8.8
 [52]     valid  1 if this ambiguity exists for the pixel
-[63:53]  --     reserved, ignored
-=======  =====  ===============================================
+[63:53]  --     reserved, ignored by the lanes, stored and read back
+=======  =====  ====================================================
 
 PID word
 ~~~~~~~~
@@ -171,11 +171,11 @@ fields of the hit's slot.
 
 Cherenkov angle
   The three products ``ph_x * dir_x``, ``ph_y * dir_y`` and ``ph_z * dir_z``
-  are summed exactly (Q2.22). The sum is shifted right arithmetically by 9
+  are summed exactly (Q3.22). The sum is shifted right arithmetically by 9
   bits, which truncates toward minus infinity to Q1.13, and is then saturated
   to the range -8192 to 8191. The result is ``cos``. Saturation matters for
-  parallel vectors: (-2048, 0, 0) against itself gives 8192 after the shift,
-  which is stored as 8191.
+  parallel vectors. Against itself, (-2048, 0, 0) gives 8192 after the shift
+  and (-2048, -2048, -2048) gives 24576, and both are stored as 8191.
 
 Expected arrival time
   ``t_exp = (t0 + ((tprop * length) >> 8)) mod 65536``. The product is exact
@@ -251,7 +251,8 @@ adds headroom.
 Window counts
 ~~~~~~~~~~~~~
 
-The ``BIN_WINDOW`` register of a hypothesis names its first and last bin.
+The ``BIN_WINDOW`` register of a hypothesis names its first and last bin. A
+window whose first bin is above its last counts nothing.
 Whenever a retired entry raises a bin inside that window, the slot's window
 count of the bank rises by the same amount, saturating at 4095. The window
 count therefore equals the sum of the window's bins, saturated at 4095. The
@@ -291,9 +292,10 @@ accepted while the engine is busy. The core holds it until the first cycle in
 which no close is on the track bus, and in that cycle the command acts as a
 close of the slot, with the ``forced`` flag set in the PID word. That word
 leaves L cycles after the command took effect. When the slot is not open in
-that cycle, the command is refused and ``CLOSE_REFUSED`` rises. A command
-written while another is still held is refused and sets the ``refused`` status
-flag.
+that cycle, the command is refused and ``CLOSE_REFUSED`` rises. The
+``refused`` status flag is not set. A command written while another is still
+held is refused, sets the ``refused`` status flag and is not counted in
+``CLOSE_REFUSED``.
 
 Upstream may also reopen a slot whose close was lost. That open is refused,
 and the ``reopen`` flag marks the PID word of the track that still holds the
@@ -345,8 +347,9 @@ Resets
 ``core_rst_n`` and ``cfg_rst_n`` are active low. Each is asserted
 asynchronously and released through a two-stage synchronizer in its own clock
 domain. In ``test_mode`` the synchronizers are bypassed. Each reset must stay
-low for at least 400 ns, which covers the synchronizers of both domains and the
-register-port handshake.
+low for at least 400 ns, and for at least 12 ``cfg_clk`` cycles when
+``cfg_clk`` runs slower than 30 MHz. This covers the synchronizers of both
+domains and the register-port handshake.
 
 ``core_rst_n`` alone
   Every slot becomes free, the queues empty, every histogram reads as zero,
@@ -355,16 +358,24 @@ register-port handshake.
   kept. ``pid_valid`` is low. The hit and track buses are sampled again from
   the third rising edge of ``core_clk`` after ``core_rst_n`` rises. Every
   register that drives a table SRAM pin, and the whole configuration write
-  path, is reset synchronously from the synchronized reset. A table write that
-  is in progress when ``core_rst_n`` falls therefore either completes with its
-  full address and data or does not take place.
+  path, is reset synchronously from the synchronized reset. The registers
+  that decide a table access (the input valid bits, the slot states and the
+  held command) reset synchronously at the first ``core_clk`` edge after
+  ``core_rst_n`` falls, and are released with the synchronizer. No input of
+  a register or clock gate that drives a table SRAM pin therefore changes
+  between clock edges, and a table write that is in progress when
+  ``core_rst_n`` falls either completes with its full address and data or
+  does not take place.
 
 ``cfg_rst_n`` alone
   ``reg_ack`` and ``reg_rdata`` go low, and the register port forgets the
   transfer in progress. The core finishes an access that it has already
   started, so the target keeps either its old value or exactly the requested
-  one. Hit processing is not disturbed. The holding registers have no reset,
-  so they stay stable while the core samples them.
+  one. Hit processing is not disturbed. The holding registers have no reset.
+  Their clock gate is held closed while ``cfg_rst_n`` is low, and the port
+  registers that decide a load reset synchronously at the first ``cfg_clk``
+  edge after ``cfg_rst_n`` falls, so the holding registers stay stable while
+  the core samples them.
 
 The register-port behaviour under each reset is specified in the interface
 description.

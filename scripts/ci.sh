@@ -71,6 +71,14 @@ step "four-state reset check of the synthesized netlist" scripts/xcheck.sh "$res
 step "copy of the netlist with every flip-flop reset cut" \
   python3 tests/faults/cut_resets.py "$results/1_2_yosys.v" build/ci/cut_resets.v
 step "four-state check fails on the cut copy" expect_failure scripts/xcheck.sh build/ci/cut_resets.v build/ci/xcheck_cut
+step "reset cones of the synthesized netlist" \
+  python3 scripts/reset_cones.py --netlist "$results/1_2_yosys.v" --work build/ci/reset_cones
+for fault in slot hold; do
+  step "copy of the netlist with the $fault fault" python3 tests/faults/reset_cone_faults.py \
+    --json build/ci/reset_cones/netlist.json --fault "$fault" --out "build/ci/reset_$fault.json"
+  step "reset-cone check fails on the $fault fault" expect_failure \
+    python3 scripts/reset_cones.py --json "build/ci/reset_$fault.json"
+done
 
 echo "ci: failed steps: ${failed_steps[*]:-none}"
 echo "$passed passed, $failed failed"

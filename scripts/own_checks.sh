@@ -34,6 +34,7 @@ check "floorplan and scan targets" env PLACED_ODB="$results/6_final.odb" FLOORPL
 check "flops behind clock gates" env DB="$results/6_final.odb" \
   openroad -no_init -no_splash -exit scripts/gated_flops.tcl
 check "four-state reset" scripts/xcheck.sh "$results/6_final.v" "$own/xcheck"
+check "reset cones" python3 scripts/reset_cones.py --netlist "$results/6_final.v" --work "$own/reset_cones"
 check "scan shift" scripts/scan_shift.sh "$results/6_final.odb" "$results/6_final.v"
 check "clock insertion and skew" env DB="$results/6_final.odb" SPEF="$results/6_final.spef" \
   openroad -no_init -no_splash -exit scripts/clock_tree.tcl

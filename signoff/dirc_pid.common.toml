@@ -50,7 +50,7 @@ reason = "read data held by the core until the request falls, loaded when the sy
 scheme = "qualified"
 from = ["u_reg_port.port_we", "u_reg_port.port_wdata", "u_reg_port.port_addr"]
 to = ["u_config.table_write", "u_config.access_data", "u_config.access_address"]
-reason = "holding registers stable until the acknowledge falls, loaded in the core on the synchronized request edge"
+reason = "holding registers stable until the acknowledge falls and while cfg_rst_n is low, loaded in the core on the synchronized request edge"
 
 # Reserved fields
 [[allow]]
