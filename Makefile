@@ -26,7 +26,7 @@ SLOTS ?= 8
 STAMPS = python3 $(ROOT)/scripts/stage_stamps.py $(WORK_HOME)
 STAMP_VARS = SLOTS=$(SLOTS)
 
-.PHONY: synth floorplan place cts route final eco_clock eco views signoff ci clean
+.PHONY: synth floorplan place cts route final eco_clock eco bench views signoff ci clean
 
 synth:
 	$(STAMPS) synth $(STAMP_VARS)
@@ -90,12 +90,23 @@ eco: eco_clock
 		test -f $(ECO_RESULTS)/6_1_fill.odb && \
 		$(ORFS) FLOW_VARIANT=eco SKIP_REPORT_METRICS=1 do-6_report do-gds; }
 
+# The bench: the testbench with the counter-write runs patched in, written to
+# build/bench, where design.json names it. A copy whose content is unchanged
+# keeps its date.
+BENCH_COPY := $(ROOT)/build/bench
+bench:
+	mkdir -p $(BENCH_COPY)/next
+	cp $(ROOT)/tb/dirc_pid_tb.sv $(BENCH_COPY)/next/dirc_pid_tb.sv
+	patch -d $(BENCH_COPY)/next -p2 --forward --batch --fuzz=0 --no-backup-if-mismatch \
+		--reject-file=- < $(ROOT)/tb/counter_write.patch
+	rsync --checksum $(BENCH_COPY)/next/dirc_pid_tb.sv $(BENCH_COPY)/dirc_pid_tb.sv
+
 # Hand-off views of the signed-off database (SIGNOFF_VARIANT) in $(VIEWS):
 # GDS, abstract, netlist, Liberty and SPEF at each corner, the SDC of each
 # mode and the power reports, then the cross-check of the views.
 VIEWS_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/dirc_pid/$(SIGNOFF_VARIANT)
 VIEWS_CONFIG = signoff/dirc_pid.toml
-views: $(VARIANT_TARGET)
+views: $(VARIANT_TARGET) bench
 	cd $(ROOT) && python3 scripts/views/build_views.py --variant $(SIGNOFF_VARIANT) \
 		--results $(VIEWS_RESULTS) --views $(VIEWS) --work $(VIEWS_WORK) --cores $(NUM_CORES) \
 		--config $(VIEWS_CONFIG)
@@ -114,13 +125,13 @@ views-faults:
 # SIGNOFF_FLAGS passes more options to the sign-off run, such as
 # --record, or --release in a run of its own (sign-off refuses both together).
 SIGNOFF_FLAGS ?=
-signoff: $(VARIANT_TARGET)
+signoff: $(VARIANT_TARGET) bench
 	signoff run signoff/dirc_pid.toml -D variant=$(SIGNOFF_VARIANT) -j $(NUM_CORES) $(SIGNOFF_FLAGS); verdict=$$?; \
 	VARIANT=$(SIGNOFF_VARIANT) NUM_CORES=$(NUM_CORES) scripts/own_checks.sh; own=$$?; \
 	exit $$((verdict | own))
 
 # the test command of the continuous integration
-ci:
+ci: bench
 	NUM_CORES=$(NUM_CORES) BENCH_JOBS=$(BENCH_JOBS) scripts/ci.sh
 
 clean:

@@ -46,7 +46,7 @@
   "bench": {
     "top": "dirc_pid_tb",
     "files": [
-      "tb/dirc_pid_tb.sv"
+      "build/bench/dirc_pid_tb.sv"
     ],
     "inc": [],
     "data": [
