@@ -211,3 +211,28 @@ E9   a mutant that forces bits 15:12 of the shared subtractor's      moderate  t
      result to 0, and a select mutant when counters hold equal                 writes 1 to a saturated counter with drops in the   patched RTL: 30 of 30 and
      counts, survive the listed tests                                          same cycle, and each counter holds its own count    19 of 20 caught
 ===  ==============================================================  ========  ==================================================  ============================
+
+Reset crossings
+---------------
+
+Two faults of the same kind as S2 and S7 were found in release 1.3: a register
+that feeds a synchronous write took a value that an asynchronous reset can
+change between clock edges. RTL simulation cannot show either, and
+sign-off's crossing check does not judge reset crossings or data stability,
+so ``scripts/reset_cones.py`` checks the structure on the synthesized and
+the final netlist (CI and the project's own checks).
+
+===  ==============================================================  ========  ==================================================  ============================
+id   failing case                                                    severity  fix                                                 covered by
+===  ==============================================================  ========  ==================================================  ============================
+C1   core_rst_n falls in the setup window of the edge that ends the  serious   the input valid bits, the slot states and the held  reset-cone check: no
+     execute cycle of a refused TABLE write: the slot states and               command reset synchronously from ``edge_rst_n``,    register with an
+     the held command clear at once, ``idle`` rises between edges,             which asserts at the first edge after the fall and  asynchronous reset in the
+     and the table SRAM's pin registers and gates resolve apart, so            releases with ``rst_n``, so the inputs are sampled  cones of the table SRAMs'
+     a wrong word can be written                                               from the same edge as before                        pin registers and gates
+C2   cfg_rst_n falls while a request is in progress: the port is     moderate  ``taken``, ``port_req``, ``aborting`` and a copy    reset-cone check: the
+     idle for the whole reset, so the holding registers load the               of ``reg_ack`` reset at the first edge after the    holding registers' gate
+     host's reset values while the core may still sample them                  fall, and ``cfg_rst_n`` holds the holding           enable is 0 with
+                                                                               registers' gate closed                              ``cfg_rst_n`` low and reads
+                                                                                                                                   no other reset
+===  ==============================================================  ========  ==================================================  ============================

@@ -50,14 +50,21 @@ swap. The locked limit on cells is 149,000, twice the planned size.
 RTL freeze
 ----------
 
-The RTL was frozen as of commit 20dd936. One change followed, with a review
-finding as its reason (S7 in the design review): the configuration port's
-request synchronizers and edge detector take the retimed reset (commits
-e946cee and 6a9ce9f), and the freeze now stands at 6a9ce9f. The outline
-stays the frozen one: the netlist of the change, synthesized with the
-present tools, takes 3% more cell area, and the core is held at the frozen
-size (53.8% at the floorplan) instead of being sized again. The frozen
-values are:
+The RTL was frozen as of commit 20dd936. Three changes followed, each with
+its reason:
+
+- The configuration port's request synchronizers and edge detector take the
+  retimed reset (review finding S7, commits e946cee and 6a9ce9f).
+- A write to a counter subtracts the written value (release 1.3, section
+  Counter-write ECO below).
+- The registers that decide a table access, and those that decide a load of
+  the holding registers, reset at the first clock edge after their reset
+  falls, and the holding registers' gate is closed during the port's reset
+  (review findings C1 and C2, release 1.4).
+
+The outline stays the frozen one, and the core is held at the frozen size
+(53.8% at the floorplan) instead of being sized again. The frozen values
+are:
 
 =================================  ==========================================
 item                               frozen value
@@ -669,13 +676,19 @@ Counter-write ECO
 
 Release 1.3 changes one function after freeze: a write to a counter
 subtracts the written value, floored at zero, where release 1.2 clears the
-counter (section "Register map" of the interface specification). It is built
-as an ECO on release 1.2's signed-off database, so that the rest of that
-database, which passed sign-off, stays as it was. Release 1.2's sources,
-constraints and flow scripts stay unchanged and still rebuild its database.
-The RTL, reference model and testbench changes are patches in ``eco/``,
-which ``make eco_source`` applies to a copy under ``build/eco/src``, where the
-patched case generator then writes the cases.
+counter (section "Register map" of the interface specification). Release 1.3
+is built as an ECO on release 1.2's signed-off database, so that the rest of
+that database, which passed sign-off, stays as it was. Its RTL, reference
+model and testbench changes are the patches in ``eco/``, and its scripts
+(``flow/eco_counters.tcl``, ``flow/eco_counters_timing.tcl``,
+``flow/eco_held.tcl``, ``scripts/eco_cone.py``) and its sign-off
+configuration (``signoff/dirc_pid_eco.toml``) build and sign it off at
+commit 808b4fe, from ``make signoff`` there. Release 1.4 carries the counter
+write in the sources and builds it in one run of the flow with the rest of
+the design, so the ECO is no longer part of the build. The testbench stays
+the locked one, and its counter-write runs are ``tb/counter_write.patch``,
+which ``make bench`` applies to the copy that the design description names.
+The sections below describe the ECO of release 1.3.
 
 RTL change
 ~~~~~~~~~~
