@@ -15,7 +15,8 @@ SRAM_CLOCKS = ("A_CLK", "A_BIST_CLK")
 # straight to the registers.
 SCAN_PINS = ("SCD", "SCE")
 HOLDING = ("u_reg_port.port_we", "u_reg_port.port_addr", "u_reg_port.port_wdata")
-PORT_RESET = ("u_reg_port.cfg_rst_n", "u_reg_port.port_cfg_rst_n", "port_cfg_rst_n")
+# the register whose reset pin gives the port's reset net
+PORT_RESET_REGISTER = "u_reg_port.reg_ack"
 
 
 def liberty_files():
@@ -266,6 +267,18 @@ class Netlist:
                     stack.extend(b for b in self.cells[name]["connections"].get(pin, []) if isinstance(b, int))
         return found
 
+    def source(self, bit):
+        """A net traced back through buffers and delay cells"""
+        while bit in self.driver and bit not in self.ports:
+            name, pin = self.driver[bit]
+            if self.kind(name) != "logic":
+                break
+            model = self.library[self.cells[name]["type"]]
+            if len(model["inputs"]) != 1 or model["functions"].get(pin) != model["inputs"][0]:
+                break
+            bit = self.pin_bit(name, model["inputs"][0])
+        return bit
+
     def clock_gates(self, name):
         """Clock gates on the way from the clock pins of a register back to a port"""
         bits = [self.pin_bit(name, pin) for pin in self.clock_pins(name)]
@@ -343,14 +356,16 @@ def check_holding(netlist, report):
     """The holding registers' load enable holds no register with an
     asynchronous reset but through the port's reset, and is 0 while that
     reset is asserted"""
-    reset = None
-    for name in PORT_RESET:
-        if name in netlist.bits:
-            reset = netlist.bits[name]
-            break
-    if reset is None:
-        report(f"FAIL holding registers: no net named {' or '.join(PORT_RESET)}")
+    # The flow renames the reset net, so take it from the reset pin of a
+    # register that the port clears at once.
+    owners = [name for name in netlist.cells
+              if netlist.kind(name) == "register" and base_name(name) == PORT_RESET_REGISTER]
+    if len(owners) != 1 or not netlist.asynchronous(owners[0]):
+        report(f"FAIL holding registers: no register {PORT_RESET_REGISTER} with an asynchronous reset")
         return 1
+    pin = netlist.asynchronous(owners[0])[0]
+    reset = netlist.source(netlist.pin_bit(owners[0], pin))
+    report(f"port reset: {netlist.label(reset)}, at the {pin} pin of {base_name(owners[0])}")
     registers = sorted(name for name, cell in netlist.cells.items()
                        if netlist.kind(name) == "register"
                        and base_name(name).startswith(HOLDING))
