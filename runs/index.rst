@@ -44,6 +44,10 @@ run  stage reached                  commit   WNS (ns)              TNS (ns)    h
      clean clone, one timing round
      with kept wiring held, signed
      off as release 1.3 (g)
+024  make signoff, clean clone,     cfd9f58  +0.072 (c)            0.000 (c)   +0.030 (c)    0         0           1,535,349
+     both ECO rounds; release 1.4,
+     not signed off: port skew at
+     the slow corner (h)
 ===  =============================  =======  ====================  ==========  ============  ========  ==========  ===============
 
 (a) before the clock tree, at the SRAM inputs. (b) trial global route. The DRC
@@ -58,14 +62,17 @@ committed; da07b51 holds it with the fixes that run 006 called for
 routed wires: the ECO's database had lost the router's minimum-area
 patches (``runs/008-eco.rst``). (f) the ECO's own timing on sign-off's
 extraction, after its repairs and before its route. (g) a clean clone whose build
-folder held run 020's release 1.2 stages, which the content stamps kept.
+folder held run 020's release 1.2 stages, which the content stamps kept. (h) one command from an empty build folder;
+sign-off failed the port-register skew of ``core_clk`` at the slow corner
+(0.679 ns against 0.5), and passed every other check.
 
 
 ``runs/signoff.csv`` holds the main figures of the last recorded whole sign-off run;
 it is written by ``signoff run signoff/dirc_pid.toml --record``. Run 015
 wrote it from the main checkout (commit 2654f47); run 016's ``make signoff``
 with ``--record`` rewrote it from a clean clone of 035634c with the same
-content, and run 020's (release 1.2) from a clean clone of 2fca610.
+content, run 020's (release 1.2) from a clean clone of 2fca610, and run
+024's (release 1.4) from a clean clone of cfd9f58.
 
 ``runs/013-eco.rst``, ``runs/014-clean.rst``, ``runs/015-clean.rst`` and
 ``runs/016-clean.rst`` record the ECO's sign-off runs; runs 015 and 016 were
@@ -88,3 +95,8 @@ ECO's row (``dirc_pid_eco``).
 
 ``runs/011-views.rst`` records the hand-off views and the three power results
 built from run 010's database; ``runs/015-clean.rst`` those of run 015's.
+
+``runs/024-clean.rst`` records release 1.4: the reset crossings C1 and C2
+and the check that finds them, the run from a clean clone with the counter
+write in the sources, its ECO rounds, the sign-off miss on port-register
+skew and its cause, and the own checks.
