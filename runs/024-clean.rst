@@ -206,6 +206,13 @@ reports were built, and the views check passed::
     check_views: 66 passed, 0 failed
     check_views: PASS
 
+``make views-faults`` then damaged ten copies of those views (14 min 59 s),
+and the check caught every one::
+
+    views_faults: spef_cut: status 1, caught by spef/slow_1p08V_125C/annotation
+    views_faults: 10 of 10 faults caught
+    views_faults: PASS
+
 What is open
 ------------
 

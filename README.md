@@ -151,9 +151,10 @@ corners, the final netlist, standalone SDC for `func` and `shift`, and the
 power reports of the three workloads. In run 024's clone, at commit
 0f6b343, `make views NUM_CORES=12` built them from release 1.4's database in
 15 minutes 50 seconds, and their check passed 66 of 66 items (full load
-126.515 mW, idle 12.8%, 25% load 37.1%, 95.7% of flops gated). Release
-1.3's and 1.2's views passed the same check, and `make views-faults` caught
-10 of 10 damaged copies of release 1.2's (`runs/020-clean.rst`).
+126.515 mW, idle 12.8%, 25% load 37.1%, 95.7% of flops gated), and `make
+views-faults` caught 10 of 10 damaged copies in 14 minutes 59 seconds.
+Release 1.3's and 1.2's views passed the same check (`runs/023-eco.rst`,
+`runs/020-clean.rst`).
 
 The design is one flat level, so the flat timing of the hierarchy is the
 level's own timing from `signoff`.
