@@ -59,8 +59,9 @@ final: route
 
 # Clock round of the ECO on the routed database (flow/eco.tcl with
 # DIRC_ECO_MODE=clock): sign-off's extraction of the routed database, tree
-# drivers over their slew sized in place and a buffer at each register clock
-# pin still over, then a detailed route of every signal net, so that the
+# drivers over their slew sized in place, a buffer at each register clock
+# pin still over and a delay chain at each early port register
+# (flow/port_skew.tcl), then a detailed route of every signal net, so that the
 # timing round below repairs on routed and extracted clock wiring.
 ECO_CLOCK_SPEF = $(ROOT)/build/signoff/eco-clock-source
 eco_clock: final

@@ -172,11 +172,17 @@ puts [format "eco: worst register clock-pin slew %.3f ns on the routed wires" $w
 # buffer.
 # Drivers over 0.20 ns at the slow corner are sized in place, then each
 # clock pin still over 0.21 ns (about 0.14 ns typical) gets a buffer of its
-# own.
+# own. Last, each port register that arrives more than 0.45 ns before its
+# clock's mean at the slow corner (0.9 ns for cfg_clk), with the SDC's 5%
+# late derate, gets a delay chain of its own (flow/port_skew.tcl); sign-off
+# allows 0.5 ns (1.0 ns) without the derate.
 if {[env_var_equals DIRC_ECO_MODE clock]} {
   source [file join [file dirname [info script]] clock_sizing.tcl]
   size_clock_drivers 0.20 {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   buffer_slow_clock_pins 0.21 sg13g2_buf_4 eco_clkbuf
+  source [file join [file dirname [info script]] port_skew.tcl]
+  delay_early_port_registers core_clk 0.45 sg13g2_dlygate4sd1_1 0.27 sg13g2_buf_2 0.09
+  delay_early_port_registers cfg_clk 0.9 sg13g2_dlygate4sd1_1 0.27 sg13g2_buf_2 0.09
   report_slack "after the clock changes"
 } else {
   set moved [place_at_load $block grt_hold 40]

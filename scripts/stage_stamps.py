@@ -45,7 +45,7 @@ STAGES = [
                                  "flow/decap_cells.tcl"], "base"),
     ("finish", "6", [], [], "base"),
     ("eco_clock", "*", [], ["flow/eco.tcl", "flow/antenna_rounds.tcl", "flow/clock_sizing.tcl",
-                            "flow/hold_fix.tcl", "flow/decap.tcl", "flow/decap_cells.tcl"], "eco_clock"),
+                            "flow/port_skew.tcl", "flow/hold_fix.tcl", "flow/decap.tcl", "flow/decap_cells.tcl"], "eco_clock"),
     ("eco", "*", [], ["flow/eco.tcl", "flow/antenna_rounds.tcl", "flow/drive_sizing.tcl",
                       "flow/decap.tcl", "flow/decap_cells.tcl"], "eco"),
     ("eco_rtl", "*", [], ["eco/*.patch"], "eco_rtl"),
