@@ -9,11 +9,13 @@ DESIGN_CONFIG := $(ROOT)/flow/config.mk
 RESULTS := $(WORK_HOME)/results/ihp-sg13g2/dirc_pid/base
 ECO_CLOCK_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/dirc_pid/eco_clock
 ECO_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/dirc_pid/eco
+ECO_CLOSE_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/dirc_pid/eco_close
 VIEWS := $(ROOT)/build/views
 VIEWS_WORK := $(ROOT)/build/views-work
-# the database that is signed off and handed off: eco (the ECO's timing
-# round, after its clock round) or base (the flow's routed database)
-SIGNOFF_VARIANT ?= eco
+# the database that is signed off and handed off: eco_close (the ECO's
+# closing round, after its clock and timing rounds), eco (the timing round)
+# or base (the flow's routed database)
+SIGNOFF_VARIANT ?= eco_close
 # the make target that builds each variant's database
 VARIANT_TARGET = $(if $(filter base,$(SIGNOFF_VARIANT)),final,$(SIGNOFF_VARIANT))
 
@@ -26,7 +28,7 @@ SLOTS ?= 8
 STAMPS = python3 $(ROOT)/scripts/stage_stamps.py $(WORK_HOME)
 STAMP_VARS = SLOTS=$(SLOTS)
 
-.PHONY: synth floorplan place cts route final eco_clock eco bench views signoff ci clean
+.PHONY: synth floorplan place cts route final eco_clock eco eco_close bench views signoff ci clean
 
 synth:
 	$(STAMPS) synth $(STAMP_VARS)
@@ -91,6 +93,22 @@ eco: eco_clock
 		test -f $(ECO_RESULTS)/6_1_fill.odb && \
 		$(ORFS) FLOW_VARIANT=eco SKIP_REPORT_METRICS=1 do-6_report do-gds; }
 
+# Closing round of the ECO (flow/eco_close.tcl) on sign-off's extraction of
+# the timing round's database: drivers over their limits sized in place and
+# a buffer at each register clock pin over 0.145 ns at the typical corner,
+# then a route of only the nets whose pins changed, every other wire held
+# (flow/eco_held.tcl); then the flow's final report and GDS.
+ECO_CLOSE_SPEF = $(ROOT)/build/signoff/eco-close-source
+eco_close: eco
+	$(STAMPS) eco_close $(STAMP_VARS)
+	test -f $(ECO_CLOSE_RESULTS)/6_final.gds || { \
+		signoff run signoff/dirc_pid.toml --only parasitics -D variant=eco \
+			--out $(ECO_CLOSE_SPEF) -j $(NUM_CORES) && \
+		$(ORFS) FLOW_VARIANT=eco_close RUN_SCRIPT=$(ROOT)/flow/eco_close.tcl RUN_LOG_NAME_STEM=6_0_eco \
+			DIRC_ECO_SOURCE=$(ECO_RESULTS) DIRC_ECO_SPEF_DIR=$(ECO_CLOSE_SPEF)/parasitics run && \
+		test -f $(ECO_CLOSE_RESULTS)/6_1_fill.odb && \
+		$(ORFS) FLOW_VARIANT=eco_close SKIP_REPORT_METRICS=1 do-6_report do-gds; }
+
 # The bench: the testbench with the counter-write runs patched in, written to
 # build/bench, where design.json names it. A copy whose content is unchanged
 # keeps its date.
@@ -120,9 +138,9 @@ views-faults:
 	cd $(ROOT) && python3 tests/faults/views_faults.py --views $(VIEWS) --results $(VIEWS_RESULTS) \
 		--work $(VIEWS_WORK)/faults
 
-# the whole flow, the timing ECO, the sign-off command and the project's own
-# checks on the ECO's database; SIGNOFF_VARIANT=base signs off the flow's
-# routed database instead
+# the whole flow, the three ECO rounds, the sign-off command and the
+# project's own checks on the closing round's database; SIGNOFF_VARIANT=eco
+# or base signs off the timing round's or the flow's routed database instead
 # SIGNOFF_FLAGS passes more options to the sign-off run, such as
 # --record, or --release in a run of its own (sign-off refuses both together).
 SIGNOFF_FLAGS ?=

@@ -584,7 +584,18 @@ estimates cannot see every detour: in the flow of commit c5e5add three
 clock pins read 0.199 to 0.334 ns at the typical corner on the routed wires
 (run 018), against a limit of 0.15 ns, two on trunk ``sg13g2_buf_16`` nets
 of the K bank that also drive tree buffers and one on a lane 3 fan-out
-buffer. Its changes are
+buffer. Last, it gives each port register that arrives more than 0.45 ns
+before the mean of ``core_clk``'s registers at the slow corner (0.9 ns for
+``cfg_clk``; both with the SDC's 5% late derate, against sign-off's 0.5 and
+1.0 ns without it) a chain of delay cells of its own ahead of its clock pin
+(``flow/port_skew.tcl``): one ``sg13g2_dlygate4sd1_1`` for each whole
+0.27 ns of the lead, then one ``sg13g2_buf_2`` for each 0.09 ns left, at
+least one, which drives the pin. The port registers are taken from the timing graph in
+functional mode, the endpoints of the inputs' paths and the startpoints of
+the outputs', where the tree stage follows each port through buffers only:
+since release 1.4 the synchronous reset puts a gate ahead of
+``u_input.hit_valid_q`` and ``trk_valid_q``, which the tree stage therefore
+left at their leaves' arrival, 0.679 ns early in run 024. Its changes are
 routed and extracted before the timing round, so that no repair times a
 clock move without its wiring.
 

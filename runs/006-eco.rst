@@ -1,5 +1,5 @@
 Run 006: timing ECO on the routed database of run 005
-====================================================
+=====================================================
 
 The timing ECO (``flow/eco.tcl`` as it stood before commit da07b51) ran on
 the routed database of run 005 with eight threads. The run's databases and

@@ -1,5 +1,5 @@
 Run 008: timing ECO on the routed database of run 007
-====================================================
+=====================================================
 
 ``make eco NUM_CORES=8`` ran the timing ECO (``flow/eco.tcl`` of commit
 420f9b2) on the routed database of run 007, after sign-off's extraction of

@@ -1,5 +1,5 @@
 Run 016: one make signoff from a clean clone of 035634c, with the record
-=======================================================================
+========================================================================
 
 A clean clone of commit 035634c, with an empty build folder and an empty
 HOME, ran ``make signoff NUM_CORES=11 SIGNOFF_FLAGS=--record``: synthesis,

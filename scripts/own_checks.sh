@@ -3,8 +3,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 cores="${NUM_CORES:-4}"
-# the signed-off database: the flow's own (base) or the timing ECO's (eco)
-variant="${VARIANT:-eco}"
+# the signed-off database: the ECO's closing round's (eco_close), its
+# timing round's (eco) or the flow's own (base)
+variant="${VARIANT:-eco_close}"
 config="${CONFIG:-signoff/dirc_pid.toml}"
 results="build/flow/results/ihp-sg13g2/dirc_pid/$variant"
 floorplan=build/flow/results/ihp-sg13g2/dirc_pid/base/2_floorplan.odb

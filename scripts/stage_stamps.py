@@ -12,9 +12,8 @@ builds them again. Unchanged stages keep their results whatever the dates.
 
 Usage: stage_stamps.py [--adopt] WORK_HOME STAGE [NAME=VALUE ...]
 STAGE is the last stage that the make target builds (synth, floorplan,
-place, cts, route, finish, eco_clock, eco, eco_rtl, eco_counters or
-eco_counters_timing); later
-stages are left alone. --adopt records
+place, cts, route, finish, eco_clock, eco, eco_close, eco_rtl,
+eco_counters or eco_counters_timing); later stages are left alone. --adopt records
 the present content as built and removes nothing: it is for a build folder
 whose results are known to come from the present files but that was made
 before stamps existed.
@@ -48,6 +47,9 @@ STAGES = [
                             "flow/port_skew.tcl", "flow/hold_fix.tcl", "flow/decap.tcl", "flow/decap_cells.tcl"], "eco_clock"),
     ("eco", "*", [], ["flow/eco.tcl", "flow/antenna_rounds.tcl", "flow/drive_sizing.tcl",
                       "flow/decap.tcl", "flow/decap_cells.tcl"], "eco"),
+    ("eco_close", "*", [], ["flow/eco_close.tcl", "flow/eco_common.tcl", "flow/drive_sizing.tcl",
+                            "flow/eco_held.tcl", "flow/eco_held_scratch.tcl", "flow/global_route.tcl"],
+     "eco_close"),
     ("eco_rtl", "*", [], ["eco/*.patch"], "eco_rtl"),
     ("eco_counters", "*", [], ["flow/eco_counters.tcl", "flow/eco_common.tcl", "scripts/eco_cone.py",
                                "flow/antenna_rounds.tcl", "flow/global_route.tcl"], "eco_counters"),

@@ -4,12 +4,13 @@ include = ["signoff/dirc_pid.limits.toml", "signoff/dirc_pid.sources.toml", "sig
 design = "design.json"
 patience = 4
 
-# The signed-off database is the timing ECO's (make eco); -D variant=base
-# reads the flow's routed one and -D stage=4_cts an earlier stage.
+# The signed-off database is the ECO's closing round's (make eco_close);
+# -D variant=eco reads the timing round's, -D variant=base the flow's routed
+# one and -D stage=4_cts an earlier stage.
 [vars]
 power_run = "test=workload"
 stage = "6_final"
-variant = "eco"
+variant = "eco_close"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/dirc_pid/base/1_2_yosys.v"
