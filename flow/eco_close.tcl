@@ -13,9 +13,10 @@
 #
 # - each driver over its capacitance or slew limit at any corner takes the
 #   next stronger cell of its family, in place (flow/drive_sizing.tcl);
-# - each register clock pin over 0.145 ns at the typical corner gets an
+# - each register clock pin at 0.145 ns or more at the typical corner gets an
 #   sg13g2_buf_4 of its own beside it, fed from its net, so that it sees
-#   a short net; the register's clock arrives later by that buffer's delay.
+#   a short net; the register's clock arrives later by that buffer's delay,
+#   and a hold miss that this makes gets a delay cell (flow/hold_fix.tcl).
 #
 # Environment: DIRC_ECO_SOURCE, the results folder of the timing round;
 # DIRC_ECO_SPEF_DIR, sign-off's extraction of its database.
@@ -68,29 +69,38 @@ source [file join [file dirname [info script]] drive_sizing.tcl]
 size_limit_violators $::env(REPORTS_DIR)/eco_close_limits.rpt 3
 
 # A register clock pin's slew at the typical corner, where sign-off holds
-# it to 0.15 ns. The pin's slew at the slow corner bounds it from above, so
-# only pins over the limit there are read at the typical one.
+# it to 0.15 ns, as report_slews gives it (two decimals of a ns). The pin's
+# slew at the slow corner bounds it from above, so only pins over the limit
+# there are read at the typical one.
 proc typical_slew { pin } {
-  with_output_to_variable text { report_slews -corner typ -digits 4 $pin }
+  sta::redirect_string_begin
+  report_slews -corner typ $pin
+  set text [sta::redirect_string_end]
+  set values [regexp -all -inline {[0-9.]+:([0-9.]+)} $text]
+  if {[llength $values] == 0} {
+    utl::error FLW 962 "no typical slew read for [get_full_name $pin]: $text"
+  }
   set worst 0.0
-  foreach {match value} [regexp -all -inline {[0-9.]+:([0-9.]+)} $text] {
+  foreach {match value} $values {
     set worst [expr {max($worst, $value)}]
   }
   return $worst
 }
 
+# Buffer each register clock pin that reads limit_ns or more at the typical
+# corner.
 proc buffer_typical_clock_pins { limit_ns master prefix } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set index 0
   set read 0
   foreach pin [all_registers -clock_pins] {
-    if {[get_property $pin slew_max] <= $limit_ns} {
+    if {[get_property $pin slew_max] < $limit_ns - 0.005} {
       continue
     }
     incr read
     set slew [typical_slew $pin]
-    if {$slew <= $limit_ns} {
+    if {$slew < $limit_ns} {
       continue
     }
     set term [sta::sta_to_db_pin $pin]
@@ -102,14 +112,21 @@ proc buffer_typical_clock_pins { limit_ns master prefix } {
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name "${prefix}_$index" -net_name "${prefix}_${index}_net"
     [$term getNet] setSigType CLOCK
-    puts [format "eco_close: %s at %.4f ns typical gets %s_%d" [get_full_name $pin] $slew $prefix $index]
+    puts [format "eco_close: %s at %.2f ns typical gets %s_%d" [get_full_name $pin] $slew $prefix $index]
     incr index
   }
-  puts "eco_close: $read clock pins over $limit_ns ns at the slow corner read at the typical one,\
-    $index buffered"
+  puts "eco_close: $read clock pins over [expr {$limit_ns - 0.005}] ns at the slow corner read at\
+    the typical one, $index buffered"
 }
-buffer_typical_clock_pins 0.145 sg13g2_buf_4 eco_close_clkbuf
+# 0.15 ns as read there is 0.145 ns or more
+buffer_typical_clock_pins 0.15 sg13g2_buf_4 eco_close_clkbuf
 report_slack "after the edits, new nets without wires"
+# A buffered register captures later by the buffer's delay, so any hold
+# miss that this makes gets the timing round's delay cells (margin 0, so
+# that no endpoint that already meets hold is touched).
+source [file join [file dirname [info script]] hold_fix.tcl]
+fix_hold eco_close_hold 0.0 0.1 3
+report_slack "after hold cells"
 
 # Legalize the new and resized cells with every other cell locked but the
 # decap cells, which have no signal pin (run 022: with those locked too,

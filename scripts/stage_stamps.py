@@ -48,7 +48,7 @@ STAGES = [
     ("eco", "*", [], ["flow/eco.tcl", "flow/antenna_rounds.tcl", "flow/drive_sizing.tcl",
                       "flow/decap.tcl", "flow/decap_cells.tcl"], "eco"),
     ("eco_close", "*", [], ["flow/eco_close.tcl", "flow/eco_common.tcl", "flow/drive_sizing.tcl",
-                            "flow/eco_held.tcl", "flow/eco_held_scratch.tcl", "flow/global_route.tcl"],
+                            "flow/hold_fix.tcl", "flow/eco_held.tcl", "flow/eco_held_scratch.tcl", "flow/global_route.tcl"],
      "eco_close"),
     ("eco_rtl", "*", [], ["eco/*.patch"], "eco_rtl"),
     ("eco_counters", "*", [], ["flow/eco_counters.tcl", "flow/eco_common.tcl", "scripts/eco_cone.py",
