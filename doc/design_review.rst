@@ -236,3 +236,25 @@ C2   cfg_rst_n falls while a request is in progress: the port is     moderate  `
                                                                                registers' gate closed                              ``cfg_rst_n`` low and reads
                                                                                                                                    no other reset
 ===  ==============================================================  ========  ==================================================  ============================
+
+Release 1.4 closure
+-------------------
+
+Sign-off of release 1.4 found two faults of the flow rather than of the
+design, one in each ECO run that followed the clean run (runs 024 to 026,
+``runs/024-clean.rst`` and ``runs/025-eco.rst``).
+
+===  ==============================================================  ========  ==================================================  ============================
+id   failing case                                                    severity  fix                                                 covered by
+===  ==============================================================  ========  ==================================================  ============================
+P1   the synchronous reset of C1 puts a gate between ``hit_valid``   serious   the ECO's clock round takes the port registers      run 025: 0.398 ns at the
+     and ``trk_valid`` and their registers; the tree stage finds               from the timing graph in functional mode and gives  slow corner, 0 of 253 over;
+     port registers through buffers only, so both kept their                   each that arrives more than 0.45 ns before its      run 026: sign-off's clocks
+     leaf's arrival, 0.679 ns before the mean at the slow corner               clock's mean (with the late derate) a delay chain   check passes
+     (limit 0.5 ns, run 024)                                                   of its own (``flow/port_skew.tcl``)
+P2   the timing round routes every signal net again, so a net that   serious   a closing round on sign-off's extraction of the     run 026: sign-off's
+     it left near a limit can end over it: 310.1 fF at                         timing round's database sizes drivers over a        electrical and clocks
+     ``u_table3.read_data[43]`` (300 fF) and 151.9 ps at the clock             limit and buffers clock pins at 0.145 ns typical    checks pass
+     pin of ``u_lane0.a_t0[15]`` (150 ps) in run 025                           or more, then routes only the changed nets with
+                                                                               every other wire held (``flow/eco_close.tcl``)
+===  ==============================================================  ========  ==================================================  ============================

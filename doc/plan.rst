@@ -616,9 +616,26 @@ both report the worst register clock-pin slew on the routed wires. A
 detailed route of the changed nets alone left about 1,600 violations on the
 untouched wiring, whatever the change.
 
-The timing round's database is the hand-off: the flow's own routed database
-missed hold by 6 ps at one SRAM data pin (run 010), which the ECO cleared
-(run 013).
+Because the timing round routes every signal net again, a net that it left
+near a limit on the extraction before its route can end just over it:
+in run 025, ``u_table3.read_data[43]`` drove 310.1 fF against 300 fF at the
+slow corner, and the clock pin of ``u_lane0.a_t0[15]``, 410 um from its
+``sg13g2_buf_16`` trunk driver, read 151.9 ps against 150 ps at the typical
+corner. The closing round (``make eco_close``, ``flow/eco_close.tcl``)
+reads sign-off's extraction of the timing round's database and changes
+only what misses there: it sizes each driver over its capacitance or slew
+limit to the next stronger cell of its family, in place; it gives each
+register clock pin that reads 0.15 ns at the typical corner (report_slews
+gives two decimals, so 0.145 ns or more) an ``sg13g2_buf_4`` of its own
+beside it, and adds a delay cell at any endpoint whose hold this makes
+negative; then it legalizes the changed cells with the rest locked and
+routes only the nets whose pins changed, with every other wire held, as
+release 1.3's counter ECO did (``flow/eco_held.tcl``). The rest of the
+extraction therefore stays as sign-off read it.
+
+The closing round's database is the hand-off: the flow's own routed
+database missed hold by 6 ps at one SRAM data pin (run 010), which the ECO
+cleared (run 013).
 
 Decoupling
 ----------

@@ -48,6 +48,14 @@ run  stage reached                  commit   WNS (ns)              TNS (ns)    h
      both ECO rounds; release 1.4,
      not signed off: port skew at
      the slow corner (h)
+025  run 024's build from its ECO   609536e  +0.154 (c)            0.000 (c)   +0.026 (c)    0         0           1,535,454
+     clock round, port registers
+     delayed; not signed off: one
+     load and one clock pin (i)
+026  closing round on run 025's     277a113  +0.154 (c)            0.000 (c)   +0.026 (c)    0         0           1,535,470
+     database, changed nets
+     routed alone; signed off as
+     release 1.4 (i)
 ===  =============================  =======  ====================  ==========  ============  ========  ==========  ===============
 
 (a) before the clock tree, at the SRAM inputs. (b) trial global route. The DRC
@@ -64,15 +72,20 @@ patches (``runs/008-eco.rst``). (f) the ECO's own timing on sign-off's
 extraction, after its repairs and before its route. (g) a clean clone whose build
 folder held run 020's release 1.2 stages, which the content stamps kept. (h) one command from an empty build folder;
 sign-off failed the port-register skew of ``core_clk`` at the slow corner
-(0.679 ns against 0.5), and passed every other check.
+(0.679 ns against 0.5), and passed every other check. (i) run 024's clone
+and build folder, from the stage that changed on; sign-off of run 025 failed
+310.1 fF at one flop output (300) and 151.9 ps at one clock pin (150), and
+run 026 (clone at d9484ba for sign-off, which empties the pending list)
+passed every check (``runs/025-eco.rst``).
 
 
 ``runs/signoff.csv`` holds the main figures of the last recorded whole sign-off run;
 it is written by ``signoff run signoff/dirc_pid.toml --record``. Run 015
 wrote it from the main checkout (commit 2654f47); run 016's ``make signoff``
 with ``--record`` rewrote it from a clean clone of 035634c with the same
-content, run 020's (release 1.2) from a clean clone of 2fca610, and run
-024's (release 1.4) from a clean clone of cfd9f58.
+content, run 020's (release 1.2) from a clean clone of 2fca610, run
+024's from a clean clone of cfd9f58, and run 026's (release 1.4) from run
+024's clone at commit d9484ba.
 
 ``runs/013-eco.rst``, ``runs/014-clean.rst``, ``runs/015-clean.rst`` and
 ``runs/016-clean.rst`` record the ECO's sign-off runs; runs 015 and 016 were
@@ -100,3 +113,9 @@ built from run 010's database; ``runs/015-clean.rst`` those of run 015's.
 and the check that finds them, the run from a clean clone with the counter
 write in the sources, its ECO rounds, the sign-off miss on port-register
 skew and its cause, and the own checks.
+
+``runs/025-eco.rst`` records how release 1.4 was closed on run 024's
+database: the clock round's delay chains at the early port registers (run
+025), the two misses that the timing round's full route left, and the
+closing round that sizes and buffers them and routes only the changed nets
+(run 026), with its sign-off, own checks and views.

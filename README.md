@@ -9,27 +9,43 @@ closes, the engine sends the four window counts and the best hypothesis east,
 exactly 44 cycles after the close. The block is built for IHP SG13G2 at
 120 MHz with eight track slots.
 
-![routed layout, run 024](runs/024-route.png)
+![routed layout, run 026](runs/026-route.png)
 
 ## Status
 
-The current database is **release 1.4**, run 024: one `make signoff
-NUM_CORES=11 SIGNOFF_FLAGS=--record` from a clean clone of commit cfd9f58,
-with an empty build folder and an empty HOME, in 4 h 14 min; during synthesis
-the clone moved to commit 9f33a51, which changes no flow input and restores
-the locked testbench (`runs/024-clean.rst`). It is **not signed off**. Sign-off passed 28 checks
-and failed one item of `clocks`: the port-register skew of `core_clk` at the
-slow corner is 0.679 ns against its 0.5 ns limit, at `u_input.trk_valid_q`
-and `u_input.hit_valid_q` (1.69 ns against a mean of 2.369 ns). The item
-stands in `signoff/pending`. Every other figure is met, among them setup
-+0.072 ns and hold +0.030 ns, DRC and LVS clean. Release 1.4 builds with
-that command from this commit, or any commit of `main` from 9f33a51 on that
-changes no flow input; the flow inputs are those of cfd9f58. The last
-signed-off database stays release 1.3's, below, which does not have the
-mend of C1 and C2.
+The current database is **release 1.4**, signed off: run 026's `make
+signoff NUM_CORES=11 SIGNOFF_FLAGS=--record` ended in **SIGNOFF PASS** (29
+checks passed; frozen, rebuilt, levels, faults and record not applicable),
+and the project's own checks passed on the same database
+(`runs/025-eco.rst`). Setup is +0.154 ns, hold +0.026 ns, the port-register
+skew 0.398 ns at the slow corner (limit 0.5 ns), the worst clock-pin slew
+81.6 ps typical, DRC and LVS clean.
 
-Release 1.4 changes the RTL, so it is a new run of the whole flow rather
-than an ECO:
+Release 1.4 was built in three runs that share one clone and build folder:
+
+- Run 024, at commit cfd9f58 (clone moved to 9f33a51 during synthesis, no
+  flow input changed), ran the whole flow from an empty build folder and
+  failed one item, the port-register skew at the slow corner
+  (`runs/024-clean.rst`).
+- Run 025, at commit 609536e, ran the ECO's clock and timing rounds again:
+  the clock round now gives each port register that arrives early a delay
+  chain of its own (`flow/port_skew.tcl`). The skew passed; the timing
+  round's full route left one flop output at 310.1 fF (limit 300 fF) and
+  one clock pin at 151.9 ps typical (limit 150 ps).
+- Run 026, at commit 277a113 (clone moved to d9484ba before sign-off,
+  which empties the pending list), added the ECO's closing round
+  (`flow/eco_close.tcl`), which sized that flop and buffered that clock pin
+  on sign-off's extraction and routed only the nine changed nets, every
+  other wire held.
+
+`make signoff` at this commit runs the same stages from committed files:
+the flow, the clock, timing and closing rounds of the ECO, sign-off and the
+own checks. From an empty build folder it rebuilds run 024's stages first;
+that whole chain was not run in one command from an empty folder (see What
+is open).
+
+Release 1.4 changes the RTL, so its database comes from a new run of the
+whole flow rather than an ECO on release 1.3:
 
 - Review findings C1 and C2 (`doc/design_review.rst`, "Reset crossings") are
   mended. The input valid bits, the slot states and the held command, which
@@ -41,35 +57,33 @@ than an ECO:
 - `scripts/reset_cones.py` checks both on a mapped netlist. It fails on
   release 1.3's synthesized RTL (241 asynchronous sources at each table SRAM,
   six faults at the holding-register gate) and passes on run 024's
-  synthesized and final netlists. CI runs it, and two damaged copies that it
-  must fail; the own checks run it on the final netlist.
+  synthesized netlist and run 026's final netlist. CI runs it, and two
+  damaged copies that it must fail; the own checks run it on the final
+  netlist.
 - The counter write of release 1.3 is part of the sources. The locked
   testbench in `tb/` stays as it is, and its counter-write runs are
   `tb/counter_write.patch`, which `make bench` applies to the copy that the
   design description names.
+- Review findings P1 and P2 (`doc/design_review.rst`, "Release 1.4
+  closure") are the two flow faults that runs 024 and 025 showed, and the
+  ECO's clock and closing rounds mend them.
 
 What is open in release 1.4:
 
-- The port-register skew above. The clock-tree stage delays the ungated
-  port registers towards the gated registers' mean arrival
-  (`flow/clock_buffers.tcl`), and finds them by walking from the input
-  ports through buffers only. The synchronous reset puts a logic gate between
-  `hit_valid` and `trk_valid` and their registers, so those two registers
-  were not found and kept the early leaf arrival. The typical and fast
-  corners pass (0.427 ns and 0.279 ns). The fix is in the flow's search, or
-  a clock ECO on the routed database; either needs a new route and sign-off
-  run, which did not fit this run.
-- The own checks ran at commit 9f33a51 inside the run and failed the
-  reset-cone step on the final netlist, which had renamed the port's reset
-  net. Commit 8f41989 finds that net from `reg_ack`'s reset pin, and
-  `scripts/own_checks.sh` of that commit then passed 7 of 7 on the same
-  database (`runs/024-clean.rst`, "Own checks").
+- The three runs together built release 1.4; `make signoff` of this commit
+  has not run from an empty build folder in one command. Its stages are
+  those of runs 024 to 026, whose inputs the stage stamps compared.
+- The stricter antenna probe (the kit's antenna deck with small diodes not
+  counted, `runs/025-eco.rst`) finds 10 gates over the ratio of 200 in run
+  025's GDS, two of them at 236.3, above the 220 that is taken to stand;
+  both lie inside the outline of table 0's SRAM (at 531.2, 1498.0 um). The
+  net was not traced and no diode was added.
 - A control mutant survives (`u_input.g_slot[0].hit_count` never reset). A
   slot's hit count is cleared whenever the slot opens and is read only at
   its close, so no test at the block's ports can tell the mutant apart. The
   mutant bars pass (100% of all, 95% of control).
-- Not run on release 1.4: `signoff run --release` (it would fail on the
-  pending item) and the stricter antenna probe. The idle-power rise split
+- Not yet run on run 026's database: `signoff run --release` and `make
+  views`. The hand-off views below are run 024's. The idle-power rise split
   and review items D1, D2 and D5 stay open from release 1.2.
 - The histogram SRAMs' pin registers also read registers with an
   asynchronous reset (the bank pipelines, found with the reset-cone check
@@ -96,8 +110,8 @@ testbench passes all twelve runs with full coverage and the mutant bars.
 
 ## Targets and results
 
-The figures are release 1.4's, from the sign-off run inside run 024's
-`make signoff` (`runs/signoff.csv`, `runs/024-clean.rst`). The idle and 25%
+The figures are release 1.4's, from the sign-off run inside run 026's
+`make signoff` (`runs/signoff.csv`, `runs/025-eco.rst`). The idle and 25%
 power figures come from the own checks of the same command, on the same
 database, and the decap figures from `scripts/decap_report.tcl` on it. Bench
 figures come from the same sign-off run. Release 1.3's figures are in
@@ -105,36 +119,36 @@ figures come from the same sign-off run. Release 1.3's figures are in
 
 | target | requirement | measured | run | status |
 |---|---|---|---|---|
-| core clock | 120 MHz (8.333 ns), slow corner, 5% OCV, 250 ps | setup +0.072 ns in mode func (extracted, maximum RC); +2.39 ns typical, +2.93 ns fast | 024 | met |
-| hold | every corner, both modes | +0.030 ns at the fast corner, +0.070 ns typical, +0.117 ns slow | 024 | met |
-| register-port clock | 30 MHz | no violating path | 024 | met |
-| slew, capacitance, fanout | Liberty's and the SDC's; a buffer at each port | no pin over at any corner (tightest: a data pin of the e bank's SRAM, 0.439 ns against 0.595 ns at the slow corner); a buffer at each port | 024 | met |
-| clock-pin slew | 150 ps at typical | 145.5 ps, no pin over | 024 | met |
-| port-register skew | 2% of the period or 300 ps (500 ps with macros) | 0.679 ns at the slow corner (`trk_valid_q` and `hit_valid_q`, see Status), 0.427 ns typical, 0.279 ns fast | 024 | **missed** at the slow corner; pending |
+| core clock | 120 MHz (8.333 ns), slow corner, 5% OCV, 250 ps | setup +0.154 ns in mode func (extracted, maximum RC); +2.73 ns typical, +3.17 ns fast | 026 | met |
+| hold | every corner, both modes | +0.026 ns at the fast corner, +0.071 ns typical, +0.118 ns slow | 026 | met |
+| register-port clock | 30 MHz | no violating path | 026 | met |
+| slew, capacitance, fanout | Liberty's and the SDC's; a buffer at each port | no pin over at any corner (tightest: a data pin of the e bank's SRAM, 0.429 ns against 0.595 ns at the slow corner); a buffer at each port | 026 | met |
+| clock-pin slew | 150 ps at typical | 81.6 ps, no pin over | 026 | met |
+| port-register skew | 2% of the period or 300 ps (500 ps with macros) | 0.398 ns at the slow corner, 0.250 ns typical, 0.164 ns fast (`core_clk`; `cfg_clk` 0.410 ns against 1.0 ns) | 026 | met |
 | throughput | 1 hit per cycle at the rated load | `hits_per_cycle` 1.0, `increments_per_hypothesis` 1.0 | bench `workload` | met |
 | dropped increments at the rated load | 0 | `dropped_increments` 0 | bench `workload` | met |
 | close-to-PID latency | fixed, at most 64 cycles | 44 cycles in every run, spread 0 | bench, all runs | met |
-| logic cells | about 32,000 (locked limit 149,000) | 78,259 | 024 | over the estimate, within the limit; see below |
-| outline | 1.6:1 at 53%; die at most 4,409,000 um2 | 2,628.48 x 1,640.52 um core; die 4,408,555 um2 | 024 | met |
-| flops behind clock gates | at least 90% | 95.7% of 9,959 | 024 | met |
-| scan chains | per domain, about 700 at most | 14 chains of 658 and one of 651 on core_clk, one of 96 on cfg_clk, shift simulated on the routed netlist | 024 | met |
-| coverage | 90% lines and branches | 100% of lines and 100% of branches | 024 | met |
-| mutants | 85% of all, 70% of control | 100%, 95% of control (one survivor, see Status) | 024 | met |
-| routing and antennas | clean | no router violation, open or short; no antenna violation | 024 | met |
-| DRC, LVS | clean | the kit's deck clean with the decap cells; LVS clean, the SRAMs as the kit's black boxes | 024 | met |
-| IR drop | 3% per rail | 0.43% (VDD) and 0.29% (VSS) at full-load power, fed at the chip strap crossings | 024 | met |
-| decoupling capacitance | a budget from the full-load charge a cycle and the droop allowed (`doc/plan.rst`, "Decoupling"): 2.7 nF | 2,700 pF in 84,359 decap cells, 56.5% of the free sites, 60.1 uW of leakage at the typical corner | 024 | met |
-| idle power | at most 15% of full load | 12.8% (8.34 mW of standard-cell power against 64.98 mW) | 024 | met |
-| 25% load power | at most 45% of full load | 37.1% (24.11 mW) | 024 | met |
-| full-load power | reported | 126.51 mW total, 61.54 mW SRAMs (an estimate from the kit's views), 18.64 mW clock tree, typical corner | 024 | reported |
-| reset crossings | no input of a table SRAM's pin registers or gates, nor of the holding registers' gate, changes between clock edges (specification, "Resets") | `scripts/reset_cones.py` on the final netlist: 0 asynchronous sources at each table SRAM, the holding-register gate 0 with the port's reset low | 024 | met |
+| logic cells | about 32,000 (locked limit 149,000) | 78,259 | 026 | over the estimate, within the limit; see below |
+| outline | 1.6:1 at 53%; die at most 4,409,000 um2 | 2,628.48 x 1,640.52 um core; die 4,408,555 um2 | 026 | met |
+| flops behind clock gates | at least 90% | 95.7% of 9,959 | 026 | met |
+| scan chains | per domain, about 700 at most | 14 chains of 658 and one of 651 on core_clk, one of 96 on cfg_clk, shift simulated on the routed netlist | 026 | met |
+| coverage | 90% lines and branches | 100% of lines and 100% of branches | 026 | met |
+| mutants | 85% of all, 70% of control | 100%, 95% of control (one survivor, see Status) | 026 | met |
+| routing and antennas | clean | no router violation, open or short; no antenna violation at sign-off (a stricter probe, see Status) | 026 | met |
+| DRC, LVS | clean | the kit's deck clean with the decap cells; LVS clean, the SRAMs as the kit's black boxes | 026 | met |
+| IR drop | 3% per rail | 0.43% (VDD) and 0.29% (VSS) at full-load power, fed at the chip strap crossings | 026 | met |
+| decoupling capacitance | a budget from the full-load charge a cycle and the droop allowed (`doc/plan.rst`, "Decoupling"): 2.7 nF | 2,700 pF in 84,354 decap cells, 56.5% of the free sites, 60.1 uW of leakage at the typical corner | 026 | met |
+| idle power | at most 15% of full load | 12.9% (8.36 mW of standard-cell power against 65.01 mW) | 026 | met |
+| 25% load power | at most 45% of full load | 37.1% (24.14 mW) | 026 | met |
+| full-load power | reported | 126.55 mW total, 61.54 mW SRAMs (an estimate from the kit's views), 18.67 mW clock tree, typical corner | 026 | reported |
+| reset crossings | no input of a table SRAM's pin registers or gates, nor of the holding registers' gate, changes between clock edges (specification, "Resets") | `scripts/reset_cones.py` on the final netlist: 0 asynchronous sources at each table SRAM, the holding-register gate 0 with the port's reset low | 026 | met |
 
 The logic cell count is over twice the requirements' early estimate of about
 32,000. The four coalescing queues and the four lanes hold most of the logic
 and do not scale with the slot count, so the planned eight slots are kept.
 The planned size at eight slots is 74,500 logic cells (runs 001 and 004:
 queues about 32,600, lanes about 20,900, the rest about 21,000), and the
-locked limit is 149,000, twice that. Run 024 counts 78,259 logic cells,
+locked limit is 149,000, twice that. Run 026 counts 78,259 logic cells,
 without buffers, tie cells and SRAMs (`doc/plan.rst`, "Sizing").
 
 **RTL freeze.** The RTL was frozen at commit 20dd936 and changed three times
@@ -161,12 +175,12 @@ level's own timing from `signoff`.
 
 `make ci` runs the bench checks beside the flow through placement, then the
 early constraint check and the own structural checks. A clean clone of
-commit 8f41989 ran `make ci NUM_CORES=6 BENCH_JOBS=3` with an empty HOME,
-beside the own checks' second run for its first ten minutes, and passed 17
-of 17 steps in 27 minutes 50 seconds; the later commit changes documents
-and `runs/` only. Commit 8eade09 passed the same 17 steps in 27 minutes 29
-seconds with three flow threads and one bench job, beside run 024. `.ci/run`
-itself gives the flow eight threads and the bench checks four.
+commit ac427b8 ran `make ci NUM_CORES=3 BENCH_JOBS=1` with an empty HOME,
+beside run 026, and passed 17 of 17 steps in 42 minutes 17 seconds (commit
+609536e: 17 of 17 in 37 minutes 25 seconds beside run 025). The later
+commits change the closing round's script, the pending list, documents and
+`runs/`, none of which CI runs. `.ci/run` itself gives the flow eight
+threads and the bench checks four.
 
 ## Using the repository
 
@@ -191,11 +205,12 @@ ratios).
 | `make ci` | the test command: lock, design and bench checks with mutants and coverage, the flow through global placement with its stage checks, the early constraint check, the floorplan check, the gated-flop and four-state checks, and the reset-cone check on the synthesized netlist and on two damaged copies |
 | `make place` | synthesis, floorplan, scan swap, power grid and global placement |
 | `make final` | the rest of the flow to the routed database and GDS: the clock tree, finished before routing, global route, decap cells, detailed route |
-| `make eco_clock` | the clock round of the ECO on the routed database: tree drivers sized in place and a buffer at each register clock pin over its slew, on sign-off's extraction, then a detailed route of every signal net |
-| `make eco` | the timing round of the ECO on sign-off's extraction of the clock round's database (drivers over their limits sized, setup and hold repair, the decap cells placed again, then a detailed route of every signal net); its database is signed off and handed off |
+| `make eco_clock` | the clock round of the ECO on the routed database: tree drivers sized in place, a buffer at each register clock pin over its slew and a delay chain at each port register that arrives early, on sign-off's extraction, then a detailed route of every signal net |
+| `make eco` | the timing round of the ECO on sign-off's extraction of the clock round's database (drivers over their limits sized, setup and hold repair, the decap cells placed again, then a detailed route of every signal net) |
+| `make eco_close` | the closing round of the ECO on sign-off's extraction of the timing round's database: drivers over their limits sized, a buffer at each register clock pin at 0.145 ns or more at the typical corner, then a route of only the changed nets with every other wire held; its database is signed off and handed off |
 | `make views` | the hand-off views of the signed-off database under `build/views`: GDS, LEF with each pin's antenna areas, Liberty and SPEF at the slow, typical and fast corners, the final netlist, standalone SDC for `func` and `shift`, and the power reports for full load, idle and 25% hits; then `scripts/check_views.py`, which holds them against the database and flat timing |
 | `make views-faults` | damaged copies of the built views, each of which the views check must fail |
-| `make signoff` | the whole flow from a clean checkout, both ECO rounds, the bench copy, `signoff run signoff/dirc_pid.toml` and the project's own checks on the ECO's database. `SIGNOFF_VARIANT=base` signs off the flow's routed database instead, and `SIGNOFF_FLAGS=--record` or `--release` (each in a run of its own, since sign-off refuses both together) passes options to the sign-off run |
+| `make signoff` | the whole flow from a clean checkout, the three ECO rounds, the bench copy, `signoff run signoff/dirc_pid.toml` and the project's own checks on the closing round's database. `SIGNOFF_VARIANT=eco` or `base` signs off the timing round's or the flow's routed database instead, and `SIGNOFF_FLAGS=--record` or `--release` (each in a run of its own, since sign-off refuses both together) passes options to the sign-off run |
 | `make bench` | the testbench with the counter-write runs (`tb/counter_write.patch`) patched into a copy under `build/bench`, which the design description names; the locked testbench in `tb/` stays as it is |
 | `python3 model/make_cases.py` | regenerates the bench cases in `tests/cases` |
 
