@@ -9,9 +9,11 @@ copy separately. The ports and registers are specified in the interface
 description (DIRC PID engine interface), and the design itself in the
 specification (DIRC PID engine).
 
-The block is signed off as release 1.2 (run 020, one ``make signoff``
-from a clean checkout); release 1.1 (runs 015 and 016) had no decap
-cells. The checks that are left to the
+The block is signed off as release 1.4 (run 026: run 024's ``make
+signoff`` from a clean checkout, with the ECO's rounds run again in the same
+build folder in runs 025 and 026). Release 1.3 (run 023) and release 1.2
+(run 020) were signed off before it; release 1.1 (runs 015 and 016) had no
+decap cells. The checks that are left to the
 chip are listed at the end of this page. Figures measured on a layout
 name their run, as listed in the run table (Runs).
 
@@ -227,8 +229,8 @@ clock check on the flow's parasitics). The SRAM clock pins are tapped about
 0.9 ns ahead of the registers' mean on purpose (0.58 to 0.96 ns in run 010;
 not measured again since). The spread lies inside the block and does not
 concern your tree. The port registers lie within 0.5 ns of the mean at every
-corner (0.493 ns worst, table 3's read-data registers at the slow corner,
-run 020; 0.387 ns in release 1.1).
+corner (0.398 ns worst, ``u_config.g_counter[0].value[9]`` at the slow
+corner, run 026, release 1.4; 0.493 ns in release 1.2).
 
 Port timing
 -----------

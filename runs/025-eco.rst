@@ -148,3 +148,30 @@ and the power ratios::
     power_ratios: pass quarter at 37.1% of full load (bar 45%)
 
 The whole command ended with status 0 after 70 minutes.
+
+Stricter antenna probe
+----------------------
+
+Sign-off's antenna check passes, and the kit's antenna deck passes most nets
+that cross an SRAM's edge, since it counts a driver that only a higher
+metal joins. A copy of the deck that counts no diode under 0.16 um2 of area
+(written to ``/var/cache`` from the kit's ``antenna.drc`` by the ``sed`` of
+'signoff help closing', section "ihp-sg13g2"; not committed) ran in KLayout
+on one thread: 47 minutes on run 024's GDS, 53 minutes on run 025's and 56
+minutes on run 026's. Counting each gate polygon once at its largest
+cumulative ratio (limit 200, of which up to 220 is taken to stand; the
+polygons come in pairs, two to a net's gate):
+
+==========  =============  ============================================
+GDS         polygons over  ratios, one for each pair
+==========  =============  ============================================
+run 024     8              209.5, 208.3, 204.4, 203.4
+run 025     10             236.3, 209.5, 208.3, 204.8, 204.4
+run 026     10             236.3, 209.5, 208.3, 204.8, 204.4
+==========  =============  ============================================
+
+The pair at 236.3 lies inside table 0's SRAM (x = 531.2 um, y = 1498.0
+and 1499.6 um), 40 um above its pin edge (y = 1459.2 um). The nearest driven
+pin below them is ``A_ADDR[5]`` (net ``net41803``, an ``sg13g2_buf_4``
+driver, pin at x = 531.67 um); the net was not confirmed, and no diode was
+added. This is open.

@@ -74,10 +74,13 @@ What is open in release 1.4:
   has not run from an empty build folder in one command. Its stages are
   those of runs 024 to 026, whose inputs the stage stamps compared.
 - The stricter antenna probe (the kit's antenna deck with small diodes not
-  counted, `runs/025-eco.rst`) finds 10 gates over the ratio of 200 in run
-  025's GDS, two of them at 236.3, above the 220 that is taken to stand;
-  both lie inside the outline of table 0's SRAM (at 531.2, 1498.0 um). The
-  net was not traced and no diode was added.
+  counted, `runs/025-eco.rst`) finds five pairs of gate polygons over the
+  ratio of 200 in run 026's GDS (the same in run 025's), four pairs at 204
+  to 210 and one at 236.3, above the 220 that is taken to stand. That pair
+  lies inside table 0's SRAM,
+  40 um above its pin edge at x = 531.2 um, where the nearest driven pin is
+  `A_ADDR[5]` (an `sg13g2_buf_4` on a long net); the net was not confirmed
+  and no diode was added. Sign-off's antenna check passes.
 - A control mutant survives (`u_input.g_slot[0].hit_count` never reset). A
   slot's hit count is cleared whenever the slot opens and is read only at
   its close, so no test at the block's ports can tell the mutant apart. The
