@@ -175,3 +175,43 @@ and 1499.6 um), 40 um above its pin edge (y = 1459.2 um). The nearest driven
 pin below them is ``A_ADDR[5]`` (net ``net41803``, an ``sg13g2_buf_4``
 driver, pin at x = 531.67 um); the net was not confirmed, and no diode was
 added. This is open.
+
+Release run and views
+---------------------
+
+The clone was then pulled to commit de96b9a (this run's record, documents
+and picture; no flow input), and two commands ran side by side with an
+empty HOME. ``signoff run signoff/dirc_pid.toml -D variant=eco_close -j 8
+--release --out build/signoff/release`` ran the release bars on run 026's
+database, with the comparison against the committed record::
+
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS dirc_pid: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+in 40 minutes 42 seconds. ``make views NUM_CORES=5`` built every view and
+the three power reports from the same database in 24 minutes 28 seconds,
+and the views check passed::
+
+    check_views: pass power/workload: total 126.547 mW, clock tree 18.674 mW, idle 12.9%, 25% 37.1%,
+      gated 95.7%, annotated 100.0%
+    check_views: 66 passed, 0 failed
+    check_views: PASS
+
+``make views-faults`` started after it; it had caught 7 of its 10 damaged
+copies when this record was written, each with status 1, and its end is
+not recorded here.
+
+What is open
+------------
+
+- ``make signoff`` of the final commit has not run from an empty build
+  folder in one command; release 1.4's database is run 024's flow with the
+  ECO rounds run again in runs 025 and 026.
+- The pair of gates at 236.3 in the stricter antenna probe, above.
+- The clock round judges clock-pin slew at the slow corner (0.21 ns) while
+  sign-off holds the typical one (0.15 ns): a pin on a long wire, whose
+  typical slew is 0.79 of its slow one, passed the first and failed the
+  second. The closing round reads the typical corner; the clock round was
+  left as it is.
+- The tree stage's own search for port registers still passes buffers
+  only; the clock round repairs what it misses.

@@ -17,7 +17,10 @@ The current database is **release 1.4**, signed off: run 026's `make
 signoff NUM_CORES=11 SIGNOFF_FLAGS=--record` ended in **SIGNOFF PASS** (29
 checks passed; frozen, rebuilt, levels, faults and record not applicable),
 and the project's own checks passed on the same database
-(`runs/025-eco.rst`). Setup is +0.154 ns, hold +0.026 ns, the port-register
+(`runs/025-eco.rst`). The release bars passed on the same database too:
+`signoff run signoff/dirc_pid.toml -D variant=eco_close -j 8 --release`
+at commit de96b9a ended in SIGNOFF PASS (30 passed, the record's 22
+figures among them). Setup is +0.154 ns, hold +0.026 ns, the port-register
 skew 0.398 ns at the slow corner (limit 0.5 ns), the worst clock-pin slew
 81.6 ps typical, DRC and LVS clean.
 
@@ -85,9 +88,8 @@ What is open in release 1.4:
   slot's hit count is cleared whenever the slot opens and is read only at
   its close, so no test at the block's ports can tell the mutant apart. The
   mutant bars pass (100% of all, 95% of control).
-- Not yet run on run 026's database: `signoff run --release` and `make
-  views`. The hand-off views below are run 024's. The idle-power rise split
-  and review items D1, D2 and D5 stay open from release 1.2.
+- The idle-power rise split and review items D1, D2 and D5 stay open from
+  release 1.2.
 - The histogram SRAMs' pin registers also read registers with an
   asynchronous reset (the bank pipelines, found with the reset-cone check
   pointed at those SRAMs). A core reset makes every histogram read as zero,
@@ -166,10 +168,12 @@ to `build/views` (they are generated, not committed): GDS, LEF with each
 signal pin's antenna areas, Liberty and SPEF at the slow, typical and fast
 corners, the final netlist, standalone SDC for `func` and `shift`, and the
 power reports of the three workloads. In run 024's clone, at commit
-0f6b343, `make views NUM_CORES=12` built them from release 1.4's database in
-15 minutes 50 seconds, and their check passed 66 of 66 items (full load
-126.515 mW, idle 12.8%, 25% load 37.1%, 95.7% of flops gated), and `make
-views-faults` caught 10 of 10 damaged copies in 14 minutes 59 seconds.
+de96b9a, `make views NUM_CORES=5` built them from release 1.4's signed-off
+database (run 026's closing round) in 24 minutes 28 seconds, beside the
+release run, and their check passed 66 of 66 items (full load 126.547 mW,
+idle 12.9%, 25% load 37.1%, 95.7% of flops gated). `make views-faults`
+then started on these views; it had caught the first 7 of its 10 damaged
+copies when this was written, and its end is not recorded here.
 Release 1.3's and 1.2's views passed the same check (`runs/023-eco.rst`,
 `runs/020-clean.rst`).
 
