@@ -197,9 +197,11 @@ and the views check passed::
     check_views: 66 passed, 0 failed
     check_views: PASS
 
-``make views-faults`` started after it; it had caught 7 of its 10 damaged
-copies when this record was written, each with status 1, and its end is
-not recorded here.
+``make views-faults`` then damaged ten copies of those views (21 minutes 11
+seconds), and the check caught every one::
+
+    views_faults: 10 of 10 faults caught
+    views_faults: PASS
 
 What is open
 ------------
