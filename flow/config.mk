@@ -74,7 +74,8 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export DIRC_CORE_CHAINS = 15
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply_connect.tcl
+# Antenna diodes at the SRAMs after detailed placement (flow/sram_diodes.tcl)
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_diodes.tcl
 # Repair slew and capacitance to 70% and 75% of the Liberty limits, for the
 # difference between the flow's estimates and sign-off's extraction and
 # corners (SRAM inputs at 0.595 ns slow against 0.476 ns typical).

@@ -216,6 +216,11 @@ if {[env_var_equals DIRC_ECO_MODE clock]} {
   report_slack "after hold cells"
 }
 
+# An antenna diode beside each SRAM pin that an edit above has given a new
+# net (flow/sram_diodes.tcl)
+source [file join [file dirname [info script]] sram_diodes.tcl]
+sram_diodes [expr {[env_var_equals DIRC_ECO_MODE clock] ? "eco_clock" : "eco"}] 1
+
 # Legalize only the new and resized cells. A moved neighbour takes its
 # wiring into the next cell's pins: on the run 004 database, ten delay cells
 # legalized among free cells moved 79 others and left 1,690 violations, 1,132
@@ -237,6 +242,7 @@ foreach inst $locked {
 source [file join [file dirname [info script]] decap.tcl]
 place_decaps eco
 check_placement -verbose
+sram_diodes_check eco 1
 
 # Count the nets whose pins changed or moved, then remove the wiring of every
 # signal net, so that the router connects all of them afresh from the global

@@ -127,6 +127,10 @@ report_slack "after the edits, new nets without wires"
 source [file join [file dirname [info script]] hold_fix.tcl]
 fix_hold eco_close_hold 0.0 0.1 3
 report_slack "after hold cells"
+# an antenna diode beside each SRAM pin that an edit has given a new net
+# (flow/sram_diodes.tcl)
+source [file join [file dirname [info script]] sram_diodes.tcl]
+sram_diodes eco_close 1
 
 # Legalize the new and resized cells with every other cell locked but the
 # decap cells, which have no signal pin (run 022: with those locked too,
@@ -146,6 +150,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+sram_diodes_check eco_close 1
 
 # Route the nets whose pins changed or moved, every other wire held
 set changed {}

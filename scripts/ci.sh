@@ -67,6 +67,21 @@ step "copy of the placed database with every clock gate bypassed" \
   openroad -no_init -no_splash -exit tests/faults/bypass_gates.tcl
 step "gated-flop check fails on the bypassed copy" expect_failure \
   env DB=build/ci/bypassed.odb openroad -no_init -no_splash -exit scripts/gated_flops.tcl
+step "SRAM antenna diodes on the placed database" \
+  env DB="$results/3_place.odb" WITH_CLOCK=0 openroad -no_init -no_splash -exit scripts/sram_diodes.tcl
+step "copy of the placed database with one SRAM input's diodes removed" \
+  env GOOD_ODB="$results/3_place.odb" BAD_ODB=build/ci/no_diode.odb \
+  openroad -no_init -no_splash -exit tests/faults/remove_diodes.tcl
+step "SRAM diode check fails on that copy" expect_failure \
+  env DB=build/ci/no_diode.odb WITH_CLOCK=0 openroad -no_init -no_splash -exit scripts/sram_diodes.tcl
+for kind in good bad; do
+  step "small layout for the stricter antenna check ($kind)" \
+    python3 tests/faults/antenna_gds.py --$kind build/ci/antenna_$kind.gds
+done
+step "stricter antenna check passes the layout with a diode" \
+  scripts/antenna_strict.sh build/ci/antenna_good.gds probe build/ci/antenna_good 1
+step "stricter antenna check fails the layout without one" expect_failure \
+  scripts/antenna_strict.sh build/ci/antenna_bad.gds probe build/ci/antenna_bad 1
 step "four-state reset check of the synthesized netlist" scripts/xcheck.sh "$results/1_2_yosys.v" build/ci/xcheck
 step "copy of the netlist with every flip-flop reset cut" \
   python3 tests/faults/cut_resets.py "$results/1_2_yosys.v" build/ci/cut_resets.v

@@ -30,6 +30,12 @@ check() {
   fi
 }
 
+# The stricter antenna check reads the GDS on one thread for most of an
+# hour, so it runs in the background while the others run.
+strict_log="$own/stricter_antennas.log"
+scripts/antenna_strict.sh "$results/6_final.gds" dirc_pid "$own/antenna_strict" "$cores" >"$strict_log" 2>&1 &
+strict_pid=$!
+
 check "floorplan and scan targets" env PLACED_ODB="$results/6_final.odb" FLOORPLAN_ODB="$floorplan" \
   openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 check "flops behind clock gates" env DB="$results/6_final.odb" \
@@ -41,6 +47,15 @@ check "clock insertion and skew" env DB="$results/6_final.odb" SPEF="$results/6_
   openroad -no_init -no_splash -exit scripts/clock_tree.tcl
 check "power ratios" python3 scripts/power_ratios.py "$cores" "variant=$variant" \
   --config "$config" --out "build/signoff/$variant"
+check "SRAM antenna diodes" env DB="$results/6_final.odb" \
+  openroad -no_init -no_splash -exit scripts/sram_diodes.tcl
+strict_status=0
+wait "$strict_pid" || strict_status=$?
+strict_result() {
+  cat "$strict_log"
+  return "$strict_status"
+}
+check "stricter antennas" strict_result
 
 echo "own_checks: failed: ${failed_steps[*]:-none}"
 echo "$passed passed, $failed failed"
