@@ -80,8 +80,10 @@ proc sram_diode_distance { term } {
 }
 
 # Where a new diode goes: outside the SRAM's pin edge, past its halo, for
-# an SRAM pin; right of the gate's cell for a gate. Legalization takes it
-# to the nearest free site.
+# an SRAM pin; centred on the pin, over the gate's own cell, for a gate.
+# Legalization takes it to the nearest free site: right of the gate's cell,
+# the diodes of the scan flops that read an SRAM stood 15 to 19 um from
+# their D pins on a placed database.
 proc sram_diode_location { term width height } {
   set inst [$term getInst]
   lassign [$term getAvgXY] found x y
@@ -97,7 +99,7 @@ proc sram_diode_location { term width height } {
     return [list [expr {round($x - $width / 2.0)}] [expr {round($y)}]]
   }
   set box [$inst getBBox]
-  return [list [$box xMax] [$box yMin]]
+  return [list [expr {round($x - $width / 2.0)}] [$box yMin]]
 }
 
 # Add a diode beside each target pin that has none within the radius.
