@@ -20,6 +20,9 @@ decks="${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.tech/klayout/tech/drc/ru
 test -f "$decks/antenna.drc" || { echo "antenna_strict: FAIL no deck $decks/antenna.drc"; exit 1; }
 test -f "$gds" || { echo "antenna_strict: FAIL no GDS $gds"; exit 1; }
 mkdir -p "$work"
+# KLayout takes relative paths from the deck's folder
+gds="$(realpath "$gds")"
+work="$(realpath "$work")"
 sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
   -e "s|^ *script_dir = .*|script_dir = '$decks'|" "$decks/antenna.drc" >"$work/strict.drc"
 for edit in "put('has_diode', 0)" '{ "d" => diode, var =>' 'area(d) > 0.16 ? 0 : area(#{var})' "script_dir = '$decks'"; do
@@ -32,4 +35,9 @@ rm -f "$work/antenna.lyrdb"
 klayout -b -r "$work/strict.drc" -rd input="$gds" -rd topcell="$top" \
   -rd report="$work/antenna.lyrdb" -rd threads="$threads" >"$work/klayout.log" 2>&1 || {
   echo "antenna_strict: FAIL KLayout ended with an error"; tail -20 "$work/klayout.log"; exit 1; }
+if grep -q "^ERROR" "$work/klayout.log"; then
+  echo "antenna_strict: FAIL KLayout reported an error"
+  grep "^ERROR" "$work/klayout.log"
+  exit 1
+fi
 python3 "$here/antenna_strict.py" "$work/antenna.lyrdb"

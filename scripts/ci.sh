@@ -80,8 +80,15 @@ for kind in good bad; do
 done
 step "stricter antenna check passes the layout with a diode" \
   scripts/antenna_strict.sh build/ci/antenna_good.gds probe build/ci/antenna_good 1
-step "stricter antenna check fails the layout without one" expect_failure \
-  scripts/antenna_strict.sh build/ci/antenna_bad.gds probe build/ci/antenna_bad 1
+# The layout without a diode must fail on its gate's ratio, not on any
+# other error.
+antenna_fault() {
+  local output status=0
+  output="$(scripts/antenna_strict.sh build/ci/antenna_bad.gds probe build/ci/antenna_bad 1)" || status=$?
+  echo "$output"
+  [ "$status" -ne 0 ] && grep -q "^antenna_strict: [0-9.]* at Ant.b_Metal2 (over)" <<<"$output"
+}
+step "stricter antenna check fails the layout without one, on its gate" antenna_fault
 step "four-state reset check of the synthesized netlist" scripts/xcheck.sh "$results/1_2_yosys.v" build/ci/xcheck
 step "copy of the netlist with every flip-flop reset cut" \
   python3 tests/faults/cut_resets.py "$results/1_2_yosys.v" build/ci/cut_resets.v
