@@ -179,6 +179,10 @@ file mkdir $::env(OBJECTS_DIR)
 held_write_wires $kept $::env(OBJECTS_DIR)/eco_kept_before.txt
 
 proc route_changed { names dir } {
+  if {[llength $names] == 0} {
+    puts "eco_close: no net to route"
+    return
+  }
   set left [held_route $names $dir 3]
   if {$left > 0} {
     puts "eco_close: the held route left $left violations, which the detailed route mends"
