@@ -32,7 +32,9 @@ check() {
 
 # The stricter antenna check reads the GDS on one thread for most of an
 # hour, so it runs in the background while the others run.
-strict_log="$own/stricter_antennas.log"
+# Its output has a file of its own: check() writes stricter_antennas.log,
+# and would empty it before the output is read.
+strict_log="$own/antenna_strict.log"
 scripts/antenna_strict.sh "$results/6_final.gds" dirc_pid "$own/antenna_strict" "$cores" >"$strict_log" 2>&1 &
 strict_pid=$!
 
