@@ -258,3 +258,22 @@ P2   the timing round routes every signal net again, so a net that   serious   a
      pin of ``u_lane0.a_t0[15]`` (150 ps) in run 025                           or more, then routes only the changed nets with
                                                                                every other wire held (``flow/eco_close.tcl``)
 ===  ==============================================================  ========  ==================================================  ============================
+
+Release 1.5 antennas
+--------------------
+
+Release 1.4's GDS, read with the SRAMs' own metal and gates, broke the
+antenna rule on a net into an SRAM, which the router's check and sign-off's
+antenna check had passed (specification, "Antenna diodes at the SRAMs"; run record 027).
+
+===  ==============================================================  ========  ==================================================  ============================
+id   failing case                                                    severity  fix                                                 covered by
+===  ==============================================================  ========  ==================================================  ============================
+A1   the SRAMs' abstracts give the router's antenna check no view    serious   an ``sg13g2_antennanp`` within 25 um of each        run 027: the SRAM diode
+     of the metal and gates inside them, so a net into an SRAM                 SRAM input and of each gate that an SRAM output     check and the stricter
+     passes it and breaks the rule in the GDS: in release 1.4's                drives, placed after detailed placement, and        antenna check on the
+     GDS a pair of gates inside table 0's SRAM, beside its                     again by the repair at global route and each ECO    final database and GDS
+     ``A_ADDR[4]`` and ``A_ADDR[5]`` pins, read 236.3 against 200              round on any such pin that an edit put on a new
+     in the stricter copy of the kit's deck (run record 025);                  net (``flow/sram_diodes.tcl``)
+     a new route moves the fault to other nets
+===  ==============================================================  ========  ==================================================  ============================

@@ -56,6 +56,9 @@ run  stage reached                  commit   WNS (ns)              TNS (ns)    h
      database, changed nets
      routed alone; signed off as
      release 1.4 (i)
+027  make signoff, clean clone,     1f6ec1a  +0.176 (c)            0.000 (c)   +0.025 (c)    0         0           1,549,675
+     antenna diodes at the SRAMs;
+     signed off as release 1.5 (j)
 ===  =============================  =======  ====================  ==========  ============  ========  ==========  ===============
 
 (a) before the clock tree, at the SRAM inputs. (b) trial global route. The DRC
@@ -76,7 +79,10 @@ sign-off failed the port-register skew of ``core_clk`` at the slow corner
 and build folder, from the stage that changed on; sign-off of run 025 failed
 310.1 fF at one flop output (300) and 151.9 ps at one clock pin (150), and
 run 026 (clone at d9484ba for sign-off, which empties the pending list)
-passed every check (``runs/025-eco.rst``).
+passed every check (``runs/025-eco.rst``). (j) a clean clone whose build
+folder was empty: synthesis and floorplan at a77b212, placement on at
+1f6ec1a (0bb53df from the clock tree), the closing round on at ff66ba8
+(``runs/027-clean.rst``).
 
 
 ``runs/signoff.csv`` holds the main figures of the last recorded whole sign-off run;
@@ -84,8 +90,9 @@ it is written by ``signoff run signoff/dirc_pid.toml --record``. Run 015
 wrote it from the main checkout (commit 2654f47); run 016's ``make signoff``
 with ``--record`` rewrote it from a clean clone of 035634c with the same
 content, run 020's (release 1.2) from a clean clone of 2fca610, run
-024's from a clean clone of cfd9f58, and run 026's (release 1.4) from run
-024's clone at commit d9484ba.
+024's from a clean clone of cfd9f58, run 026's (release 1.4) from run
+024's clone at commit d9484ba, and run 027's (release 1.5) from a clean
+clone at commit ff66ba8.
 
 ``runs/013-eco.rst``, ``runs/014-clean.rst``, ``runs/015-clean.rst`` and
 ``runs/016-clean.rst`` record the ECO's sign-off runs; runs 015 and 016 were
@@ -119,3 +126,8 @@ database: the clock round's delay chains at the early port registers (run
 025), the two misses that the timing round's full route left, and the
 closing round that sizes and buffers them and routes only the changed nets
 (run 026), with its sign-off, own checks and views.
+
+``runs/027-clean.rst`` records release 1.5: the antenna diodes at the SRAM
+pins and their gates at each stage, the run of the whole flow and its ECO
+rounds, the sign-off run with ``--record``, the own checks with the stricter
+antenna check, and what failed along the way.
