@@ -644,11 +644,8 @@ An SRAM's abstract gives each pin a gate area and the area of its own wire
 (the table SRAM's ``A_ADDR[3]``: 10.6 um2 of Metal2 over 0.20 um2 of gate,
 a ratio of 53 on Metal2 alone), but the router's antenna check does not see
 the metal and gates inside the macro, so a net into an SRAM can pass it and
-break the rule in the GDS. In release 1.4's GDS, read with the macros' metal
-and gates by a stricter copy of the kit's antenna deck (below), a pair of
-gates inside table 0's SRAM, beside its ``A_ADDR[4]`` and ``A_ADDR[5]``
-pins, read 236.3 against the limit of 200 (run record 025, "Stricter
-antenna probe").
+break the rule in the GDS, which the stricter copy of the kit's antenna deck
+below reads with the macros' metal and gates (review finding A1).
 
 Each SRAM input and each gate that an SRAM output drives therefore gets an
 ``sg13g2_antennanp`` (2.0 um2 of diffusion) with its centre within 25 um of
@@ -659,8 +656,8 @@ each to the nearest free site. The SRAM clock inputs get theirs after the
 repair at global route, since the tree stage builds their nets again. The
 repair at global route and each ECO round give a diode to every such pin
 that an edit has put on a new net without one (a hold cell at an SRAM input
-does). Within 25 um the wire between pin and diode holds at most about
-5 um2 of Metal2, a ratio of 25 on a gate of 0.2 um2.
+does). A direct Metal2 wire of 25 um between pin and diode holds about
+5 um2, a ratio of 25 on a gate of 0.2 um2.
 
 The stricter copy of the kit's antenna deck (``scripts/antenna_strict.sh``,
 written into the work folder at each run) counts no diffusion of 0.16 um2

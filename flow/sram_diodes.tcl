@@ -1,16 +1,15 @@
 # Antenna diodes at the SRAMs
 #
-# The database's abstract of an SRAM carries no antenna areas for the
-# wiring and gates inside it, so check_antennas cannot see a net whose own
-# wire adds to the SRAM's: in the GDS, with the macro's metal and gates, an
-# address input of table 0 read 237 against a limit of 200 on Metal2. Each
-# SRAM input therefore gets an sg13g2_antennanp beside it, in the first free
-# sites outside the macro's halo, and each gate that an SRAM output drives
-# gets one beside it too. A later edit can give such a pin a new net (a hold
-# cell at an SRAM input), so the flow calls this after placement, after its
-# repair at global route and in each round of the ECO: a pin that has a
-# diode on its net within the radius keeps it, and only a pin without one
-# gets a new diode. The caller legalizes afterwards.
+# check_antennas does not see the metal and gates inside an SRAM, so a net
+# into an SRAM, whose wire adds to the SRAM's own, can pass it and still
+# break the rule in the GDS. Each SRAM input therefore gets an
+# sg13g2_antennanp beside it, in the first free sites outside the macro's
+# halo, and each gate that an SRAM output drives gets one beside it too.
+# A later edit can give such a pin a new net (a hold cell at an SRAM
+# input), so the flow calls this after placement, after its repair at
+# global route and in each round of the ECO: a pin that has a diode on its
+# net within the radius keeps it, and only a pin without one gets a new
+# diode. The caller legalizes afterwards.
 
 # the diode cell and how near a pin its diode must stand (um, Manhattan
 # distance from the pin's centre to the diode's)
@@ -80,10 +79,10 @@ proc sram_diode_distance { term } {
 }
 
 # Where a new diode goes: outside the SRAM's pin edge, past its halo, for
-# an SRAM pin; centred on the pin, over the gate's own cell, for a gate.
-# Legalization takes it to the nearest free site: right of the gate's cell,
-# the diodes of the scan flops that read an SRAM stood 15 to 19 um from
-# their D pins on a placed database.
+# an SRAM pin; centred on the pin, over the gate's own cell, for a gate, so
+# that the diode of a wide cell such as a scan flop lands near its pin and
+# not beyond the cell's far end. Legalization takes it to the nearest free
+# site.
 proc sram_diode_location { term width height } {
   set inst [$term getInst]
   lassign [$term getAvgXY] found x y

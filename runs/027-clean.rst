@@ -50,8 +50,11 @@ of these passes and 237 of the router's antenna repair:
 
 .. image:: 027-diodes.png
 
-(``scripts/diode_picture.tcl`` on the closing round's database: SRAMs grey,
-the SRAM pins' and their gates' diodes red, the router's blue.)
+(Written by ``scripts/diode_picture.tcl`` on the closing round's database
+as SVG and converted to PNG by ImageMagick's ``convert``: SRAMs grey, the
+SRAM pins' and their gates' diodes red, the router's blue. The routed
+layout in ``027-route.png`` is the flow's final report image of the same
+database, reduced by ``scripts/layout_png.sh``.)
 
 Flow
 ----
