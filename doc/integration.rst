@@ -9,10 +9,10 @@ copy separately. The ports and registers are specified in the interface
 description (DIRC PID engine interface), and the design itself in the
 specification (DIRC PID engine).
 
-The block is signed off as release 1.4 (run 026: run 024's ``make
-signoff`` from a clean checkout, with the ECO's rounds run again in the same
-build folder in runs 025 and 026). Release 1.3 (run 023) and release 1.2
-(run 020) were signed off before it; release 1.1 (runs 015 and 016) had no
+The block is signed off as release 1.5 (run 027: ``make signoff`` in a
+clean checkout, with antenna diodes at the SRAM pins and at the gates that
+the SRAMs drive). Release 1.4 (run 026), release 1.3 (run 023) and release
+1.2 (run 020) were signed off before it; release 1.1 (runs 015 and 016) had no
 decap cells. The checks that are left to the
 chip are listed at the end of this page. Figures measured on a layout
 name their run, as listed in the run table (Runs).
@@ -209,28 +209,29 @@ registers.
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The mean clock arrival at the block's registers, from sign-off's extraction
-of run 020, is as follows. The timing views carry the same latency.
+The mean clock arrival at the block's registers, from sign-off's clock
+check of run 027 (the mean that its port-register skew counts from), is as
+follows. The timing views carry the latency of the same database.
 
 ============  =======  =========
 clock         corner   mean (ns)
 ============  =======  =========
-``core_clk``  slow     2.339
-``core_clk``  typical  1.478
-``core_clk``  fast     0.995
-``cfg_clk``   slow     0.718
-``cfg_clk``   typical  0.450
-``cfg_clk``   fast     0.298
+``core_clk``  slow     2.385
+``core_clk``  typical  1.500
+``core_clk``  fast     1.004
+``cfg_clk``   slow     0.713
+``cfg_clk``   typical  0.446
+``cfg_clk``   fast     0.295
 ============  =======  =========
 
-Inside the block the ``core_clk`` registers spread from 1.50 to 3.09 ns at
-the slow corner (5% to 95% within 2.09 to 2.78 ns, run 020, the project's
+Inside the block the ``core_clk`` registers spread from 1.54 to 2.92 ns at
+the slow corner (5% to 95% within 2.05 to 2.73 ns, run 027, the project's
 clock check on the flow's parasitics). The SRAM clock pins are tapped about
-0.9 ns ahead of the registers' mean on purpose (0.58 to 0.96 ns in run 010;
-not measured again since). The spread lies inside the block and does not
+0.9 ns ahead of the registers' mean on purpose (0.32 to 1.05 ns in run 027,
+the same check). The spread lies inside the block and does not
 concern your tree. The port registers lie within 0.5 ns of the mean at every
-corner (0.398 ns worst, ``u_config.g_counter[0].value[9]`` at the slow
-corner, run 026, release 1.4; 0.493 ns in release 1.2).
+corner (0.382 ns worst, ``u_config.g_counter[0].value[9]`` at the slow
+corner, run 027, release 1.5; 0.398 ns in release 1.4).
 
 Port timing
 -----------

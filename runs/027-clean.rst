@@ -194,6 +194,36 @@ the pair at 200.7 is in lane 0's
 ``a_t0[1]`` register (x = 985 um, y = 908 um). The check takes a ratio up
 to 220 as standing and lists it.
 
+Release run and views
+---------------------
+
+In the same clone, at commit ff66ba8 with this run's record, two commands
+ran side by side with an empty HOME. ``signoff run signoff/dirc_pid.toml
+-D variant=eco_close -j 8 --release --out build/signoff/release`` ran the
+release bars on the closing round's database::
+
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS dirc_pid: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+in 30 minutes 59 seconds. ``make views NUM_CORES=5`` built every view and
+the three power reports from the same database in 16 minutes, and the
+views check passed::
+
+    check_views: pass power/workload: total 126.623 mW, clock tree 18.648 mW, idle 12.8%, 25% 37.1%, gated 95.7%, annotated 100.0%
+    check_views: 66 passed, 0 failed
+    check_views: PASS
+
+``make views-faults NUM_CORES=5`` then damaged ten copies of those views
+(12 minutes 8 seconds), and the check caught every one::
+
+    views_faults: 10 of 10 faults caught
+    views_faults: PASS
+
+Commit 9887d0f changes comments only in ``flow/sram_diodes.tcl``, an input
+of placement and of every later stage. The clone was moved to it and its
+stamps recorded with ``scripts/stage_stamps.py --adopt build/flow eco_close
+SLOTS=8``, so that the build folder's stages stand for that commit.
+
 What failed along the way
 -------------------------
 
@@ -222,6 +252,4 @@ What is open
   empty build folder: synthesis and floorplan came from ``make floorplan``
   at commit a77b212, the closing round onward from the second start at
   ff66ba8; the stage stamps compared each stage's inputs.
-- The release bars (``--release``) and the hand-off views were not run on
-  release 1.5's database.
 - The gate polygons between 200 and 220 above stand, listed.

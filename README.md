@@ -21,7 +21,10 @@ antenna check among them (its printed verdict was lost to a log-file clash,
 since mended, and read again from the same report; `runs/027-clean.rst`). Setup is +0.176 ns, hold
 +0.025 ns, the port-register skew 0.382 ns at the slow corner (limit
 0.5 ns), the worst clock-pin slew 139.2 ps typical (limit 150 ps), DRC and
-LVS clean.
+LVS clean. The release bars passed on the same database too: `signoff run
+signoff/dirc_pid.toml -D variant=eco_close -j 8 --release` at commit ff66ba8
+ended in SIGNOFF PASS (30 passed, the record's 22 figures among them), and
+the hand-off views built from it passed their check (66 of 66).
 
 Release 1.5 is release 1.4 with antenna diodes at the SRAMs (review finding
 A1, `doc/design_review.rst`, "Release 1.5 antennas"). The SRAMs' abstracts
@@ -57,9 +60,12 @@ do not change), then `make signoff` at commit 1f6ec1a from placement on
 (clone moved to 0bb53df during the clock tree, which changes only the
 stricter check's script and CI), and, after the closing round stopped on a
 held route of zero nets, the same command again at ff66ba8, which mends
-that, from the closing round on. `make signoff` at this commit runs the
-same stages from committed files; the whole chain was not run in one
-command from an empty folder (see What is open).
+that, from the closing round on. Commit 9887d0f then changed comments only
+in `flow/sram_diodes.tcl`, an input of placement onward, and the build
+folder's stamps were recorded for it (`scripts/stage_stamps.py --adopt`).
+`make signoff` at this commit runs the same stages from committed files;
+the whole chain was not run in one command from an empty folder (see What
+is open).
 
 Release 1.4 (runs 024 to 026, `runs/024-clean.rst`, `runs/025-eco.rst`)
 changed the RTL: review findings C1 and C2 (`doc/design_review.rst`, "Reset
@@ -80,9 +86,6 @@ What is open in release 1.5:
 - `make signoff` of this commit has not run from an empty build folder in
   one command (about 4 hours at 11 threads, going by run 027's stages).
   Its stages are run 027's, whose inputs the stage stamps compared.
-- The release bars (`--release`) and the hand-off views (`make views`,
-  `make views-faults`) were not run on release 1.5's database; release
-  1.4's passed them.
 - Three pairs of gate polygons stand between 200 and 220 in the stricter
   antenna check (200.7 to 201.6), on nets between standard cells; they
   are listed, not mended.
@@ -173,9 +176,13 @@ outline stay the frozen ones (`doc/plan.rst`, "RTL freeze").
 to `build/views` (they are generated, not committed): GDS, LEF with each
 signal pin's antenna areas, Liberty and SPEF at the slow, typical and fast
 corners, the final netlist, standalone SDC for `func` and `shift`, and the
-power reports of the three workloads. They were not built from release
-1.5's database. In run 024's clone, at commit de96b9a, `make views
-NUM_CORES=5` built them from release 1.4's signed-off database (run 026's closing round) in 24 minutes 28 seconds, beside the
+power reports of the three workloads. In run 027's clone, at commit
+ff66ba8, `make views NUM_CORES=5` built them from release 1.5's signed-off
+database in 16 minutes, beside the release run, and their check
+passed 66 of 66 items (full load 126.623 mW, idle 12.8%, 25% load 37.1%,
+95.7% of flops gated); `make views-faults` then caught 10 of 10 damaged
+copies of these views in 12 minutes 8 seconds. In run 024's clone, at commit de96b9a,
+`make views NUM_CORES=5` built them from release 1.4's signed-off database (run 026's closing round) in 24 minutes 28 seconds, beside the
 release run, and their check passed 66 of 66 items (full load 126.547 mW,
 idle 12.9%, 25% load 37.1%, 95.7% of flops gated). `make views-faults`
 then caught 10 of 10 damaged copies of these views in 21 minutes 11 seconds.
