@@ -194,10 +194,11 @@ level's own timing from `signoff`.
 
 `make ci` runs the bench checks beside the flow through placement, then the
 early constraint check and the own structural checks. A clean clone of
-commit 0bb53df ran `make ci NUM_CORES=3 BENCH_JOBS=1` with an empty HOME,
-beside run 027, and passed 24 of 24 steps in 19 minutes 35 seconds. The
-later commits change the closing round's script, documents and `runs/`,
-none of which CI runs. `.ci/run` itself gives the flow eight threads and
+commit 9887d0f ran `make ci NUM_CORES=4 BENCH_JOBS=2` with an empty HOME,
+beside run 027's views, and passed 24 of 24 steps in 22 minutes 38 seconds
+(commit 0bb53df: 24 of 24 in 19 minutes 35 seconds with `NUM_CORES=3
+BENCH_JOBS=1` beside run 027). The later commits change documents and
+`runs/` only. `.ci/run` itself gives the flow eight threads and
 the bench checks four.
 
 ## Using the repository
